@@ -43,7 +43,7 @@ them at their limits.
        one bank busy. The switch must honour it. It bounds forward progress of
        writes.
    * - B
-     - 8 cycles
+     - 4 cycles
      - Longest busy run of one bank under which the update rate of 95% is
        promised (see Update rate).
 
@@ -293,8 +293,8 @@ The pool places a write in at least 95% of cycles while writes are waiting,
 all eight ports look up every cycle, and the traffic holds all of these:
 
 - any four consecutive writes name four different banks;
-- no port looks up one bank for more than B consecutive cycles, and the banks
-  of the lookups are independent of the writes;
+- no bank is looked up in more than B consecutive cycles, whichever ports
+  look it up, and the banks of the lookups are independent of the writes;
 - a commit comes at most once every 1,024 writes, with R and S at their limits.
 
 A write whose bank stays busy is placed within I + 1 cycles after it becomes
@@ -357,7 +357,8 @@ Requests that meet
 Reset
 -----
 
-While ``rst_n`` is 0:
+``rst_n`` must stay at 0 for at least 4 cycles. From the second edge at
+which ``rst_n`` is sampled at 0 until it is sampled at 1:
 
 - responses are all zeros, and requests are ignored;
 - ``cfg_in_ready`` and ``cfg_cpl_valid`` are 0;
@@ -376,7 +377,8 @@ buffer, and marks every slot free. After ``rst_n`` rises:
   rises no later than 300 cycles after ``rst_n``.
 
 A reset in mid-traffic drops every packet in the staging buffer without a
-completion, and every completion not yet taken.
+completion, and every completion not yet taken. A beat offered in a cycle in
+which ``rst_n`` is 0 is dropped, whatever ``cfg_in_ready`` shows.
 
 Partition ports
 ---------------

@@ -21,7 +21,7 @@ package pool_pkg;
   localparam int S_CYCLES = 16;
   localparam int R_CYCLES = 256;
   localparam int I_CYCLES = 64;
-  localparam int B_CYCLES = 8;
+  localparam int B_CYCLES = 4;
 
   // SCAN
   localparam int CLUSTER_CHAINS = 4;

@@ -1,0 +1,193 @@
+Sabal-TUE design review
+=======================
+
+The plan was reviewed by people who had no part in it, working concrete cases
+through it step by step and reporting only faults they could show. DR rows are
+the findings on the plan, SR rows the cases of a second review, and C rows the
+later changes to the architecture. Test names are runs of the testbench. The
+protocol model and the pipeline model are the two Murphi models that
+``make model`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1. Clock-arrival budget looser than sign-off
+     - The plan allowed 100 ps of spread at partition port registers. Arrivals
+       at 0 and 90 ps sit 45 ps from their mean, past the 44 ps (5% of the
+       period) that sign-off allows.
+     - Serious
+     - Every partition port register, and every top register on a path to one,
+       within 40 ps of the mean, measured flat over all four copies.
+     - Flat clock-arrival script on extracted parasitics; sign-off clocks check
+       at both levels
+   * - DR-2. Old epoch drained before its last start strobe is counted
+     - With the switch idle (count 0), a commit changes ``epoch_cur`` at edge
+       T. A packet stamped at T carries the old epoch and is counted at T+2,
+       but the tracker sees zero at T+1 and retires under it.
+     - Serious
+     - The interface states S, and a drain needs a zero count and at least
+       S + 3 cycles since the commit.
+     - ``dr2_idle_commit``; protocol model
+   * - DR-3. A bank with no free slot deadlocks the commit
+     - A bank with 6 free slots gets 7 replacing writes in one batch. The
+       seventh waits for a slot that only the next commit can free, the commit
+       waits for the seventh, and ``cfg_in_ready`` stays low until reset.
+     - Serious
+     - Such a write completes at once with status 1 and changes nothing.
+     - ``dr3_full_bank``; protocol model
+   * - DR-4. Retire through the one-port bitmap too slow and incoherent
+     - ORing freed masks into the bitmap costs a read and a write per word,
+       about 500 port cycles per 1,024-write batch, and the rate falls to 86
+       to 88%. ORing into a word that is cached for allocation loses slots or
+       hands out live ones, and a slot written and superseded in one batch
+       leaks.
+     - Serious
+     - Retire reads each word's free set (clear in the current and next
+       planes) and writes it over the bitmap word, with no read-modify-write,
+       only while no allocation from that word is in flight. C5 tightens the
+       rule.
+     - ``dr4_reuse``; protocol model; ``workload`` (bitmap port occupancy)
+   * - DR-5. Two valid planes stall writes for the whole drain
+     - With two planes the next epoch's plane is the draining one, so writes
+       stop from the commit until the drain ends. A 256-cycle drain per
+       1,024-write batch leaves 80%.
+     - Serious
+     - Three planes (draining, current and next), so the next batch is written
+       while the old epoch drains.
+     - ``workload`` (``update_placed_pct`` at least 95, R = 256, a commit every
+       1,024 writes)
+   * - DR-6. One busy bank stalls the window
+     - A processor looks up one bank every cycle. Four writes to that bank fill
+       the window, nothing else is placed, and the commit behind them never
+       takes effect. A batch that reloads one bank places in 75% of cycles.
+     - Serious
+     - The interface states I, and the traffic for which 95% holds (any four
+       consecutive writes name four banks).
+     - ``dr6_single_bank``; pipeline model (deadlock under I)
+   * - DR-7. Reset under traffic corrupts the packet counts
+     - Reset with 20 old-epoch packets in flight. Their end strobes after
+       release either wrap a count, so the epoch never drains, or, with
+       saturation, hide 10 new packets, so the first commit drains at once.
+     - Serious
+     - Counts saturate at zero, and no epoch drains for R cycles after reset.
+       SR-1 showed this short, and C4 replaces it.
+     - ``dr7_reset_commit``; ``reset_mid``
+   * - DR-8. Partition pins do not fit the spine edge
+     - A bank row running the full width blocks M1 to M4 over 84 um of the
+       spine edge, leaving about 76 um for about 1,350 pins, 85% of the M4
+       tracks.
+     - Serious
+     - The bank row stops at least 30 um short of the spine edge. ``rsp_``
+       pins alternate between M2 and M4, and ``req_``, ``wr_`` and ``ret_``
+       sit near the channel corner.
+     - Floorplan check (pins per edge against tracks, sides, layers); first
+       global route's congestion map
+   * - DR-9. Bank pin channels crowded
+     - A 12 um pin channel carries the wires and hold buffers of two banks at
+       about 72% of its vertical tracks.
+     - Minor
+     - 14 um pin channels.
+     - Congestion at the channel mouths after the first global route, in its
+       run record
+   * - DR-10. Cell estimates low
+     - Two planes alone came to about 20,000 cells per partition, and the
+       top's hold buffers and repeaters were left out.
+     - Minor
+     - Three planes budgeted at about 3,000 cells per bank, buffers counted
+       after placement, and ``BANKS`` set from the first synthesis.
+     - Cell count of the first synthesis; sign-off size check
+   * - DR-11. Interface outputs against a late clock
+     - Configuration outputs miss setup by 70 ps if the west registers carry
+       the partitions' insertion delay and budgets count from the clock pin.
+     - Minor
+     - None to the budgets, because sign-off counts port budgets from the mean
+       clock arrival. The interface registers are kept near that mean.
+     - Sign-off port-budget and slack items on the top
+   * - SR-1. Counts too low after a reset under traffic
+     - 200 epoch-0 packets are in flight when reset ends and are never
+       counted. One start and one end per cycle keep the count at 0. A commit
+       at cycle 1,000 drains epoch 0 after S + 3 cycles, although its packets
+       live up to R = 256 cycles, so the retire frees their superseded slots
+       and old packets get wrong hits.
+     - Serious
+     - C4.
+     - ``sr1_reset_counts``; protocol model
+   * - SR-2. Commit published before a bank's plane copy
+     - A batch writes only banks 0 to 6 of cluster 0 and keeps the write port
+       busy. The per-bank copy of bank 7 waits, and the next commit publishes
+       epoch 4's bits in that bank.
+     - Serious
+     - C1.
+     - ``sr2_partial_copy``; pipeline model
+   * - SR-3. Retire write-back after an allocation
+     - A retire issued at t samples its word at t+2. An allocation from that
+       word issued at t+1 sets its plane bit at t+3. The retire writes the
+       stale free set at t+5, and the live slot is allocated again.
+     - Serious
+     - C5.
+     - ``sr3_retire_race``; pipeline model
+   * - SR-4. Permitted busy runs cut the update rate
+     - Eight ports each hold a bank for 64 cycles, and every fourth write names
+       a held bank. The four-deep window fills with blocked writes and about
+       25% of cycles place a write.
+     - Serious
+     - C6.
+     - ``sr4_busy_runs``; ``workload``
+   * - C1. Plane copy broadcast at the commit
+     - SR-2.
+     - Serious
+     - In the commit cycle the top sends one copy to all four partitions, and
+       every bank copies the new current plane into the new next plane. It is
+       a flip-flop update, so it needs no idle slot.
+     - ``sr2_partial_copy``; pipeline model
+   * - C2. Retire reads only the planes
+     - No failing case. The plan read each word in an idle slot of its bank,
+       but the planes are flip-flops, so the read needs no slot and no second
+       scheduler. One read per cycle over the pool matches the single bitmap
+       port.
+     - None
+     - Changed to simplify the engine.
+     - ``dr4_reuse``; pipeline model; ``workload`` (bitmap port occupancy)
+   * - C3. Summary bits replace the free count
+     - No failing case. A count per bank cannot say which bitmap word holds
+       free slots, so a refill could read an empty word. An 8-bit summary per
+       bank can, and gives the exact no-slot condition that DR-3 needs (cached
+       word empty, summary zero, no refill in flight).
+     - None
+     - Changed for exact no-slot detection.
+     - ``dr3_full_bank``; pipeline model
+   * - C4. Trusted packet counts
+     - SR-1, and DR-7.
+     - Serious
+     - Eight saturating counts with a trusted bit. A count is cleared when its
+       epoch becomes next, and trusted if that is at least R cycles after
+       reset. An untrusted epoch drains R + S + 3 cycles after its commit.
+     - ``sr1_reset_counts``; ``dr7_reset_commit``; ``reset_mid``; protocol
+       model
+   * - C5. Retire blocking rules
+     - SR-3.
+     - Serious
+     - No retire read of a word while an allocation from its bank or a refill
+       of the word is in flight, and no allocation or refill from the word
+       while its retire is in flight.
+     - ``sr3_retire_race``; pipeline model
+   * - C6. Busy-run limit B
+     - SR-4.
+     - Serious
+     - I bounds progress only. The 95% rate is promised for busy runs of at
+       most B = 4 cycles of one bank, and the update-rate run drives them at
+       that limit.
+     - ``sr4_busy_runs``; ``workload``
+   * - C7. Two lookups to one bank in one cycle
+     - No failing case. The plan called it a protocol error and left the
+       outcome open, which cannot be verified.
+     - Minor
+     - The lower-numbered port is served, and each higher one gets a miss with
+       ``valid`` at 1.
+     - ``errors``
