@@ -482,3 +482,12 @@ as the lookups that the top sampled at edge 1 of the same cycle. When ``set``
 and ``clear`` name the same slot, the slot ends clear. A lookup reads its plane
 at edge 5, before any update at that edge. The top sends a write only to a bank
 with no lookup in that slot, and never two operations in one cycle.
+
+The partition defines these cases, which the top never causes:
+
+- a write and a lookup to one bank in one slot: the write takes the SRAM, and
+  the lookup returns the word at ``wr_slot``, filtered by its own plane bit;
+- a lookup with plane 3 misses;
+- a copy whose source and destination are equal changes nothing;
+- a retire read of bank ``BANKS`` or above returns an empty set;
+- ``ret_free`` is 0 whenever ``ret_free_valid`` is 0.
