@@ -26,9 +26,9 @@ them at their limits.
      - Value
      - Meaning
    * - ``BANKS``
-     - 8 (6 to 8 allowed)
-     - Banks per cluster. A request or write that names bank ``BANKS`` or
-       above is answered as described under Errors.
+     - 6 (6 to 8 allowed)
+     - Banks per cluster. A lookup to bank ``BANKS`` or above misses, and a
+       write to it completes with status 3 (see Completions).
    * - S
      - 16 cycles
      - Longest time from a change of ``epoch_cur`` at the pin to the last start
@@ -167,7 +167,9 @@ The response has ``hit`` at 1, and carries the slot's entry, exactly when all
 of these hold:
 
 - the request's epoch is live (current, or draining and not yet declared
-  drained), judged when the request is sampled;
+  drained), judged with the epoch state that holds just after the edge that
+  samples the request (a request sampled at the edge at which ``epoch_cur``
+  changes is judged against the new ``epoch_cur``);
 - the slot ``index`` of bank ``bank`` in cluster ``cluster`` is valid in that
   epoch;
 - no lower-numbered port sent a request to the same cluster and bank in the

@@ -2,7 +2,7 @@
 package pool_pkg;
 
   // SIZING
-  localparam int BANKS = 8;           // banks per cluster, 6 to 8
+  localparam int BANKS = 6;           // banks per cluster, 6 to 8
   localparam int PORTS = 8;
   localparam int CLUSTERS = 4;
 
