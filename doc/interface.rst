@@ -279,7 +279,9 @@ the old entry stays live. A packet with an unknown opcode completes with
 status 2 and changes nothing. A write to bank ``BANKS`` or above completes with
 status 3 and changes nothing.
 
-When ``cfg_cpl_ready`` stays low, completions wait in a buffer of 4 entries.
+``cfg_cpl_data`` holds its value while ``cfg_cpl_valid`` is 1 and
+``cfg_cpl_ready`` is 0. When ``cfg_cpl_ready`` stays low, completions wait in
+a buffer of 4 entries.
 When that is full, the pool places no write and takes no commit until it
 drains, and ``cfg_in_ready`` falls once the staging buffer is full.
 
@@ -313,12 +315,17 @@ draining epoch are looked up, and writes change only the next one.
 - After a commit the old epoch stays live until it is declared drained. A
   request with a live epoch sees that epoch's table.
 - The pool counts packets in flight for every epoch value from the start and
-  end strobes. A count saturates at zero and at 1,023.
-- The old epoch is declared drained once its count is zero and at least
-  S + 3 cycles have passed since ``epoch_cur`` changed.
+  end strobes. A count saturates at zero and at 1,023. It is cleared when its
+  epoch becomes the next epoch, at reset for epoch 1 and otherwise at the
+  commit that makes the epoch before it current.
 - A count is trusted only when it was cleared at least R cycles after the end
-  of the last reset. An epoch whose count is not trusted is declared drained
-  R + S + 3 cycles after the commit that ends it, whatever its count.
+  of the last reset.
+- The old epoch is declared drained once its count is trusted and zero and at
+  least S + 3 cycles have passed since ``epoch_cur`` changed. It is declared
+  drained R + S + 3 cycles after that change in any case, since by then no
+  packet of the switch can still carry it.
+- Requests sampled from the fourth cycle after the drain condition first holds
+  miss.
 - Once drained, the old epoch is no longer live, and requests that carry it
   miss. Its superseded slots are then returned to the free pool (retire).
 - A request with an epoch that is neither current nor draining misses.
@@ -351,7 +358,7 @@ Requests that meet
    * - A start strobe with an epoch that is not live
      - Counted against that epoch value. The switch must not send one.
    * - Start and end strobes in one cycle
-     - Both count.
+     - Both count, so a count is unchanged when both carry its epoch.
    * - Strobes around a commit
      - A start strobe counts against the epoch it carries. Start strobes with
        the old epoch are allowed for S cycles after ``epoch_cur`` changes.
