@@ -1,0 +1,21 @@
+NUM_CORES ?= 6
+export NUM_CORES
+
+# SYNTHESIS
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# LAYOUT
+# The stock flow runs on the router through OPENROAD_EXE, which reads OpenROAD's commands.
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+OPENROAD_EXE = $(LAYOUT_EXE)
+
+# SIMULATION
+SIM_EXE ?= poppy
+SIM = $(SIM_EXE) sim
+SIM_VERILATE = $(SIM_EXE) verilate
+
+# EQUIVALENCE
+EQUIV_EXE ?= eqcheck
+EQUIV = $(EQUIV_EXE) --config
