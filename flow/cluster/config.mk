@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+export DESIGN_NAME = cluster
+export DESIGN_NICKNAME = cluster
+
+# SYNTHESIS
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/cluster_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# LIBRARIES
+# Setup at the slow corner and hold at the fast one. The bank macro has only its typical
+# view, which serves both.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/cluster_outline.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/../scripts/cluster_pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/cluster_banks.tcl
+# Cells keep the macro placer's halo off the banks, and the pin channels are only 14 um
+# wide.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/cluster_taps.tcl
+export PDN_TCL = $(DESIGN_DIR)/../scripts/cluster_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4

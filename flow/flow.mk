@@ -1,0 +1,95 @@
+BUILD_DIR ?= build
+RTL_FILES ?= rtl/pool_pkg.sv $(filter-out rtl/pool_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD_DIR)/synth
+
+$(SYNTH_DIR)/cluster/cluster.v: $(RTL_FILES) constraints/cluster_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(SYNTH) cluster $(@D) constraints/cluster_func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/pool/pool.v: $(RTL_FILES) constraints/pool_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(SYNTH) pool $(@D) constraints/pool_func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth-cluster synth-pool
+synth-cluster: $(SYNTH_DIR)/cluster/cluster.v
+synth-pool: $(SYNTH_DIR)/pool/pool.v
+
+# CLUSTER LAYOUT
+# Each stage keeps its database in the flow's results folder, and a stage runs again only
+# when its input or its own scripts changed. The stock Makefile's do- targets run a stage
+# without looking at dependencies, so the dependencies live here.
+CLUSTER_WORK = $(abspath $(BUILD_DIR))/flow/cluster
+CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/cluster/base
+CLUSTER_CONFIG = $(abspath flow/cluster/config.mk)
+FLOW_SCRIPTS = flow/scripts
+
+# The platform's list is replaced whole on the command line, since the platform sets it
+# after the design's configuration. Scan flops may be resized once they are swapped in,
+# but no new clock gate and no DFFHQx4, which has no scan twin, may appear.
+CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+
+CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_WORK) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/cluster/cluster.v) \
+	DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
+
+$(CLUSTER_RESULTS)/1_synth.odb: $(SYNTH_DIR)/cluster/cluster.v constraints/cluster_func.sdc $(CLUSTER_CONFIG)
+	mkdir -p $(@D)
+	cp $(SYNTH_DIR)/cluster/cluster.v $(@D)/1_2_yosys.v
+	cp constraints/cluster_func.sdc $(@D)/1_2_yosys.sdc
+	$(CLUSTER_FLOW) do-1_synth
+
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb \
+		$(addprefix $(FLOW_SCRIPTS)/,cluster_outline.tcl cluster_pins.tcl scan_swap.tcl \
+		cluster_banks.tcl cluster_taps.tcl cluster_pdn.tcl)
+	$(CLUSTER_FLOW) do-floorplan
+
+$(CLUSTER_RESULTS)/3_3_place_gp.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
+	$(CLUSTER_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placement ends with the flow's timing repair after detailed placement, and its result
+# stands as the placed design. The slot lines and the write data reach every bank across
+# the partition, and the placer alone leaves such nets unbuffered.
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_3_place_gp.odb
+	$(CLUSTER_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $@
+
+# The placed layout as DEF, for sign-off's early run and the pictures, and its timing at
+# both corners.
+$(CLUSTER_RESULTS)/placed.def: $(CLUSTER_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/placed_reports.tcl
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/placed_reports.tcl) RUN_LOG_NAME_STEM=3_placed_reports
+
+$(BUILD_DIR)/flow/cluster_placed.png: $(CLUSTER_RESULTS)/placed.def $(FLOW_SCRIPTS)/layout_image.tcl
+	LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+		asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" DEF=$< IMAGE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/layout_image.tcl
+
+# A trial global route of the placed design, which is not kept as a stage.
+.PHONY: cluster-route-trial
+cluster-route-trial: $(CLUSTER_RESULTS)/3_place.odb
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/route_trial.tcl) RUN_LOG_NAME_STEM=3_route_trial
+
+# The placed partition against its floorplan and scan targets, and that check's own case
+# of a bad input, which it must refuse.
+.PHONY: cluster-check-floorplan cluster-check-floorplan-cases
+cluster-check-floorplan: $(CLUSTER_RESULTS)/placed.def
+	DEF=$< CONFIG=flow/cluster/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+cluster-check-floorplan-cases: $(CLUSTER_RESULTS)/placed.def
+	tests/cases/floorplan_bank_r90.sh $<
+
+.PHONY: cluster-synth cluster-floorplan cluster-gp cluster-place cluster-placed-def cluster-picture
+cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
+cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
+cluster-gp: $(CLUSTER_RESULTS)/3_3_place_gp.odb
+cluster-place: $(CLUSTER_RESULTS)/3_place.odb
+cluster-placed-def: $(CLUSTER_RESULTS)/placed.def
+cluster-picture: $(BUILD_DIR)/flow/cluster_placed.png
+
+.PHONY: clean-cluster-layout
+clean-cluster-layout:
+	rm -rf $(CLUSTER_WORK)

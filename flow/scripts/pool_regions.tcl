@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+# Registers that connectivity alone would leave astray get a region. The placer keeps every
+# other cell out of a region, and repair buffers join none, so a region starts as a line
+# and grows, a row or a site at a time, until its free rows hold its registers at 40%
+# density. That leaves room for the registers to be sized up in repair and for the gaps
+# that whole cells leave in narrow rows. Hooks run inside a procedure, so the procedures
+# below share the density as a global.
+set ::fence_density 0.4
+
+proc members {patterns} {
+  set cells {}
+  foreach pattern $patterns {
+    set matched [get_cells -quiet $pattern]
+    if {![llength $matched]} {
+      error "no cell matches $pattern"
+    }
+    set cells [concat $cells $matched]
+  }
+  return $cells
+}
+
+proc cell_area {cells} {
+  set area 0
+  foreach cell $cells {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+# Free row area inside a box, without the taps and end caps that stand in it.
+proc row_area {llx lly urx ury} {
+  set block [ord::get_db_block]
+  set area 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set width [expr {min($urx, [$box xMax]) - max($llx, [$box xMin])}]
+    if {$width > 0 && [$box yMin] >= $lly && [$box yMax] <= $ury} {
+      set area [expr {$area + double($width) * [$box dy]}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $llx && [$box xMax] <= $urx && [$box yMin] >= $lly && [$box yMax] <= $ury} {
+      set area [expr {$area - double([$box dx]) * [$box dy]}]
+    }
+  }
+  return $area
+}
+
+# Grows each box {llx lly urx ury sides} in microns on its sides, a site or a row at a
+# time, until the rows of all boxes hold the cells at the fence density, then makes the
+# boxes a region of the cells. Boxes keep to whole sites and rows, since the placer finds no
+# rows in a box that splits them.
+proc fence {name cells boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set grown {}
+  foreach box $boxes {
+    lassign $box llx lly urx ury sides
+    lappend grown [list \
+      [expr {int(floor($llx * $dbu / $site_width)) * $site_width}] \
+      [expr {int(floor($lly * $dbu / $row_height)) * $row_height}] \
+      [expr {int(ceil($urx * $dbu / $site_width)) * $site_width}] \
+      [expr {int(ceil($ury * $dbu / $row_height)) * $row_height}] $sides]
+  }
+
+  set need [expr {[cell_area $cells] / $::fence_density}]
+  while 1 {
+    set area 0
+    foreach box $grown {
+      set area [expr {$area + [row_area {*}[lrange $box 0 3]]}]
+    }
+    if {$area >= $need} break
+    set before $grown
+    set grown [lmap box $grown {
+      lassign $box llx lly urx ury sides
+      if {"left" in $sides} { set llx [expr {max([$die xMin], $llx - $site_width)}] }
+      if {"right" in $sides} { set urx [expr {min([$die xMax], $urx + $site_width)}] }
+      if {"bottom" in $sides} { set lly [expr {max([$die yMin], $lly - $row_height)}] }
+      if {"top" in $sides} { set ury [expr {min([$die yMax], $ury + $row_height)}] }
+      list $llx $lly $urx $ury $sides
+    }]
+    if {$grown eq $before} {
+      error "region $name cannot grow to hold its cells"
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $grown {
+    lassign $box llx lly urx ury
+    odb::dbBox_create $region $llx $lly $urx $ury
+    puts [format "Region %s: %d cells, box (%.2f %.2f) (%.2f %.2f)" $name [llength $cells] \
+      [expr {double($llx) / $dbu}] [expr {double($lly) / $dbu}] \
+      [expr {double($urx) / $dbu}] [expr {double($ury) / $dbu}]]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst [sta::sta_to_db_inst $cell]
+  }
+}
+
+# Returns the lowest and highest y, in microns, of the pins of one partition whose names
+# match.
+proc pin_span {inst pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low 1e12
+  set high -1e12
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  if {$low > $high} {
+    error "partition $inst has no pin that matches $pattern"
+  }
+  return [list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+# SPINE AND CHANNELS
+set north_west [[$block findInst u_cluster0] getBBox]
+set south_west [[$block findInst u_cluster2] getBBox]
+set north_east [[$block findInst u_cluster1] getBBox]
+set spine_west [expr {double([$north_west xMax]) / $dbu}]
+set spine_east [expr {double([$north_east xMin]) / $dbu}]
+set spine_middle [expr {($spine_west + $spine_east) / 2.0}]
+set channel_bottom [expr {double([$south_west yMax]) / $dbu}]
+set channel_top [expr {double([$north_west yMin]) / $dbu}]
+set channel_middle [expr {($channel_bottom + $channel_top) / 2.0}]
+
+# PORT REGISTERS
+# Input and output registers of the processor ports form a band at the spine end of their
+# edge.
+fence port_north [members {u_input_north.* u_output_north.*}] \
+  [list [list $spine_west $die_height $spine_east $die_height bottom]]
+fence port_south [members {u_input_south.* u_output_south.*}] \
+  [list [list $spine_west 0.0 $spine_east 0.0 top]]
+
+# WEST CHANNEL
+# The west ports leave a register at most 40% of the cycle, so their registers take the
+# mouth of the west channel: the configuration input and ready registers, the completion
+# buffer, whose head follows cfg_cpl_ready within the cycle, the epoch tracker behind the
+# strobe registers, and the registered reset. They fill a band along the middle of the
+# channel, and the rows above and below it stay free for hold buffers.
+set interface [members {u_engine.u_staging.in_* u_engine.u_staging.cfg_in_ready*
+  u_engine.u_completions.* u_engine.u_epochs.* u_reset.rst_q*}]
+set header [members {u_header.stage_west*}]
+set band [expr {([cell_area $interface] + [cell_area $header]) / $::fence_density \
+  / ($spine_west * $dbu * $dbu)}]
+set band_bottom [expr {$channel_middle - $band / 2.0}]
+set band_top [expr {$channel_middle + $band / 2.0}]
+fence west_interface $interface [list [list 0.0 $band_bottom 0.0 $band_top right]]
+
+# HEADER BUS
+# Stage 1 fills the rest of the west band and stage 2 a band along the east channel. Spread
+# over the whole length, the bus wires drop into the channels on many M7 tracks.
+set interface_end [expr {double([[lindex [[$block findRegion west_interface] getBoundaries] 0] xMax]) / $dbu}]
+fence header_west $header [list [list $interface_end $band_bottom $spine_west $band_top {top bottom}]]
+fence header_east [members {u_header.stage_east*}] \
+  [list [list $spine_east $channel_middle $die_width $channel_middle {top bottom}]]
+
+# PARTITION PORTS
+# Every register that meets a partition port sits within the 60 um of spine wire that the
+# partition's port budget leaves the top. The distribution registers of a half take the
+# height of its request pins, on both sides of the staging buffer. The half merge takes a
+# strip along each spine edge over the response pins, so that one input of every merge
+# register comes straight from the partition beside it and the other crosses the spine,
+# and the middle of the spine stays free for the engine and the wires along the spine.
+foreach {half west} {north u_cluster0 south u_cluster2} {
+  lassign [pin_span $west req_*] low high
+  set middle [expr {($low + $high) / 2.0}]
+  fence distribution_$half [members [list u_distribution_$half.*]] \
+    [list [list $spine_west $middle $spine_east $middle {top bottom}]]
+
+  lassign [pin_span $west rsp_*] low high
+  fence merge_$half [members [list u_merge_$half.*]] [list \
+    [list $spine_west $low $spine_west $high right] \
+    [list $spine_east $low $spine_east $high left]]
+}
+
+# The engine's write and retire registers serve all four partitions, whose write and retire
+# pins lie nearest the channel corners, so they take the row of the channel mouths in the
+# middle of the spine.
+fence engine_ports [members {u_engine.u_scheduler.wr_* u_engine.u_retire.ret_* u_engine.u_retire.slot*}] \
+  [list [list $spine_middle $channel_bottom $spine_middle $channel_top {left right}]]
+
+# RESET
+# Each partition's reset flop sits beside the partition's reset pin.
+set reach 4.0
+for {set index 0} {$index < 4} {incr index} {
+  set box [[[$block findInst u_cluster$index] findITerm rst_n] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  fence reset_cluster$index [members [list "u_reset.cluster_rst_n\\\[$index\\\]*"]] \
+    [list [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}] {}]]
+}
