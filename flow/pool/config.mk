@@ -6,7 +6,8 @@ export PLATFORM = asap7
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/pool_func.sdc
 
 # LIBRARIES
-# Timing is judged at the slow corner until the partition has views for both corners.
+# The slow corner alone through placement. The fast corner joins for hold repair after the
+# clock tree.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = \
@@ -20,9 +21,10 @@ export ADDITIONAL_LIBS = \
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The outline follows from the partition's abstract.
+# The outline follows from the partition's abstract, and the partitions are placed with it.
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/pool_outline.tcl
-export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/pool_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/pool_partitions.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/pool_srams.tcl
 # Every macro is placed by script. A halo here would make the macro placer close both
 # channels to cells with soft blockages, so only the rows keep a halo.
 export MACRO_PLACE_HALO = 0 0

@@ -27,7 +27,10 @@ proc on_grid {value offset pitch} {
 # the two partitions and the spine together measure an odd number of half pitches.
 set spine_least 50.0
 set spine [expr {ceil($spine_least / $site_width) * $site_width}]
-while {![on_grid [expr {2 * $partition_width + $spine}] 0.018 0.036]} {
+for {set step 0} {![on_grid [expr {2 * $partition_width + $spine}] 0.018 0.036]} {incr step} {
+  if {$step == 4} {
+    error "no spine width puts the mirrored copies on track; the partition is not a whole number of sites wide"
+  }
   set spine [expr {$spine + $site_width}]
 }
 
@@ -38,7 +41,10 @@ while {![on_grid [expr {2 * $partition_width + $spine}] 0.018 0.036]} {
 # the highest that leaves a channel of at most 12 um.
 set channel_most 12.0
 set south 0.0
-while {![on_grid [expr {$south + $partition_height}] 1.08 2.16]} {
+for {set step 0} {![on_grid [expr {$south + $partition_height}] 1.08 2.16]} {incr step} {
+  if {$step == 8} {
+    error "no place puts an MX copy on track; the partition is not a whole number of rows high"
+  }
   set south [expr {$south + $row_height}]
 }
 set north [expr {floor(($south + $partition_height + $channel_most) / 2.16) * 2.16}]

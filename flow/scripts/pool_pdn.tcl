@@ -12,9 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-set die [$block getDieArea]
-set middle_x [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set middle_y [expr {double([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set north_west [[$block findInst u_cluster0] getBBox]
+set south_west [[$block findInst u_cluster2] getBBox]
+set north_east [[$block findInst u_cluster1] getBBox]
+set middle_x [expr {double([$north_west xMax] + [$north_east xMin]) / 2.0 / $dbu}]
+set middle_y [expr {double([$south_west yMax] + [$north_west yMin]) / 2.0 / $dbu}]
 
 set mesh_width 1.0
 set mesh_spacing 1.0

@@ -4,13 +4,14 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-set master [[ord::get_db] findMaster cluster]
-set partition_width [expr {double([$master getWidth]) / $dbu}]
-set partition_height [expr {double([$master getHeight]) / $dbu}]
-set spine_west $partition_width
-set spine_east [expr {$die_width - $partition_width}]
-set mouth_bottom $partition_height
-set mouth_top [expr {$die_height - $partition_height}]
+# The partitions are placed by now.
+set north_west [[$block findInst u_cluster0] getBBox]
+set south_west [[$block findInst u_cluster2] getBBox]
+set north_east [[$block findInst u_cluster1] getBBox]
+set spine_west [expr {double([$north_west xMax]) / $dbu}]
+set spine_east [expr {double([$north_east xMin]) / $dbu}]
+set mouth_bottom [expr {double([$south_west yMax]) / $dbu}]
+set mouth_top [expr {double([$north_west yMin]) / $dbu}]
 set mouth [expr {($mouth_bottom + $mouth_top) / 2.0}]
 
 proc ports {pattern} {

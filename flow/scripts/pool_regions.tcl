@@ -153,11 +153,13 @@ fence port_south [members {u_input_south.* u_output_south.*}] \
 # WEST CHANNEL
 # The west ports leave a register at most 40% of the cycle, so their registers take the
 # mouth of the west channel: the configuration input and ready registers, the completion
-# buffer, whose head follows cfg_cpl_ready within the cycle, the epoch tracker behind the
-# strobe registers, and the registered reset. They fill a band along the middle of the
-# channel, and the rows above and below it stay free for hold buffers.
+# buffer, whose head follows cfg_cpl_ready within the cycle, the strobe and epoch_cur
+# registers, and the registered reset. They fill a band along the middle of the channel, and
+# the rows above and below it stay free for hold buffers. The epoch counters stay free,
+# since a commit clears them in the cycle in which the scheduler decides it.
 set interface [members {u_engine.u_staging.in_* u_engine.u_staging.cfg_in_ready*
-  u_engine.u_completions.* u_engine.u_epochs.* u_reset.rst_q*}]
+  u_engine.u_completions.* u_engine.u_epochs.start_* u_engine.u_epochs.end_*
+  u_engine.u_epochs.epoch_cur* u_reset.rst_q*}]
 set header [members {u_header.stage_west*}]
 set band [expr {([cell_area $interface] + [cell_area $header]) / $::fence_density \
   / ($spine_west * $dbu * $dbu)}]
@@ -194,8 +196,10 @@ foreach {half west} {north u_cluster0 south u_cluster2} {
 
 # The engine's write and retire registers serve all four partitions, whose write and retire
 # pins lie nearest the channel corners, so they take the row of the channel mouths in the
-# middle of the spine.
-fence engine_ports [members {u_engine.u_scheduler.wr_* u_engine.u_retire.ret_* u_engine.u_retire.slot*}] \
+# middle of the spine. The scheduler's completion registers join them: the scheduler reads
+# them in the same cycle, and only their copy into the completion buffer crosses the channel.
+fence engine_ports [members {u_engine.u_scheduler.wr_* u_engine.u_scheduler.completion_*
+  u_engine.u_retire.ret_* u_engine.u_retire.slot*}] \
   [list [list $spine_middle $channel_bottom $spine_middle $channel_top {left right}]]
 
 # RESET

@@ -27,7 +27,10 @@ proc on_grid {value offset pitch} {
 }
 set row_height 0.27
 set south 0.0
-while {![on_grid [expr {$south + $partition_height}] 1.08 2.16]} {
+for {set step 0} {![on_grid [expr {$south + $partition_height}] 1.08 2.16]} {incr step} {
+  if {$step == 8} {
+    error "no place puts an MX copy on track"
+  }
   set south [expr {$south + $row_height}]
 }
 set north [expr {$die_height - $partition_height}]
@@ -74,49 +77,6 @@ foreach width [list $west_channel $east_channel] {
 puts [format "Partitions: spine %.3f um, channels %.3f um (west) and %.3f um (east)" \
   $spine $west_channel $east_channel]
 
-# SRAMS
-# The staging buffer forms two back-to-back pairs around the row of the channel mouths, which
-# stays free for the clock root and the channel wires. The west column faces its pins west
-# (R0), the east column east (MY), each toward the engine logic beside it.
-set middle_x [expr {$partition_width + $spine / 2.0}]
-set corridor_bottom [lindex [dict get $boxes u_cluster2] 3]
-set corridor_top [lindex [dict get $boxes u_cluster0] 1]
-
-set staging {}
-foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
-  lappend staging [get_full_name $cell]
-}
-set staging [lsort $staging]
-set bitmap {}
-foreach cell [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"] {
-  lappend bitmap [get_full_name $cell]
-}
-if {[llength $staging] != 4 || [llength $bitmap] != 1} {
-  error "expected 4 staging buffer macros and 1 bitmap macro, found [llength $staging] and [llength $bitmap]"
-}
-set regfile_width [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getWidth]) / $dbu}]
-set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
-set bitmap_height [expr {double([[[ord::get_db] findMaster fakeram7_256x32] getHeight]) / $dbu}]
-set west_column [expr {$middle_x - $regfile_width}]
-set gap 2.0
-
-place_macro -macro_name [lindex $staging 0] -orientation R0 \
-  -location [list $west_column [expr {$corridor_top + $gap}]]
-place_macro -macro_name [lindex $staging 1] -orientation MY \
-  -location [list $middle_x [expr {$corridor_top + $gap}]]
-place_macro -macro_name [lindex $staging 2] -orientation R0 \
-  -location [list $west_column [expr {$corridor_bottom - $gap - $regfile_height}]]
-place_macro -macro_name [lindex $staging 3] -orientation MY \
-  -location [list $middle_x [expr {$corridor_bottom - $gap - $regfile_height}]]
-
-# The free-slot bitmap sits under the west column of the south pair with its pins facing the
-# middle of the spine, where the slot allocator goes.
-place_macro -macro_name $bitmap -orientation MY \
-  -location [list $west_column [expr {$corridor_bottom - 2 * $gap - $regfile_height - $bitmap_height}]]
-
-# Every macro keeps its place from here on.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
-  }
+foreach cell $partitions {
+  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
