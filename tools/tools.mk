@@ -10,6 +10,7 @@ SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # The stock flow runs on the router through OPENROAD_EXE, which reads OpenROAD's commands.
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 OPENROAD_EXE = $(LAYOUT_EXE)
+LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # SIMULATION
 SIM_EXE ?= poppy
