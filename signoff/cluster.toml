@@ -23,3 +23,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+# PORT BUDGETS
+# Partition ports join one top register to one partition register, with the cycle split
+# evenly. Reset has the least outside, since the top keeps its flop at the pin.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

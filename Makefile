@@ -1,0 +1,56 @@
+BUILD_DIR = build
+SIGNOFF = signoff
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/pool.mk
+include tools/equiv.mk
+include mk/checks.mk
+
+.PHONY: help
+help:
+	@echo "make ci          what CI runs on every landing"
+	@echo "make bench       the testbench on the RTL, through sign-off's bench check"
+	@echo "make model       the protocol models (needs rumur)"
+	@echo "make early       sign-off's early checks on both levels"
+	@echo "make signoff     every level from a clean checkout to GDS, and its sign-off"
+
+# TESTBENCH
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/pool.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/pool.bench
+
+# PROTOCOL MODELS
+.PHONY: model
+model:
+	$(MAKE) -C protocol
+
+# EARLY CHECKS
+.PHONY: early early-cluster early-pool
+early: early-cluster early-pool
+
+early-cluster: $(CLUSTER_RESULTS)/placed.def
+	$(SIGNOFF) run signoff/cluster.toml --early $< --out $(BUILD_DIR)/signoff/cluster.early
+
+early-pool: $(SYNTH_DIR)/pool/pool.v
+	$(SIGNOFF) run signoff/pool.toml --early $< --out $(BUILD_DIR)/signoff/pool.early
+
+# CI
+# What every landing runs: the testbench and its mutants through sign-off, the partition
+# through placement with its gates, the equivalence of its placed netlist with the RTL,
+# sign-off's early checks on both levels and the floorplan check.
+CI_CHECKS = lock,design,bench
+
+.PHONY: ci ci-bench ci-layout
+ci: ci-bench ci-layout
+
+ci-bench:
+	$(SIGNOFF) run signoff/pool.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/pool.ci
+
+ci-layout:
+	$(MAKE) cluster-gp
+	$(MAKE) gate-cluster-gp
+	$(MAKE) equiv-cluster
+	$(MAKE) cluster-placed-def
+	$(MAKE) early
+	$(MAKE) cluster-check-floorplan
