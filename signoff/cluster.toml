@@ -10,6 +10,16 @@ gds = "build/flow/cluster/results/asap7/cluster/base/6_final.gds"
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
+# The partition is tested where it stands, in the top's bench, which also needs the top's
+# memories.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc", "constraints/scan_off.sdc"]
