@@ -12,9 +12,17 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 OPENROAD_EXE = $(LAYOUT_EXE)
 LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# Settings of the router's own, which a floorplan hook sources once they are named here.
+# The database keeps them for the later stages.
+LAYOUT_SETTINGS = $(abspath tools/layout_settings.tcl)
+
 # SIMULATION
 SIM_EXE ?= poppy
 SIM = $(SIM_EXE) sim
+SIM_TOP = --top
+SIM_NO_TIMING = -nospecify
+SIM_LIBRARY = -v
+SIM_DEFINE = -D
 SIM_VERILATE = $(SIM_EXE) verilate
 
 # EQUIVALENCE
