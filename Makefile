@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/pool.mk
 include tools/equiv.mk
 include mk/checks.mk
+include mk/signoff_scripts.mk
 
 .PHONY: help
 help:
