@@ -110,6 +110,7 @@ module pool_tb;
   bit rst_next = 1'b0;
   bit rst_prev1 = 1'b0;
   bit rst_prev2 = 1'b1;              // no edge before the first one
+  bit judging = 1'b0;                // outputs are judged once a reset has acted
   bit outputs_known = 1'b0;
   int ready_deadline = -1;
   bit [HDR_W-1:0] hdr_sent [3];
@@ -681,17 +682,23 @@ module pool_tb;
 
     // outputs of this cycle
     reset_seen = !rst_prev1 && !rst_prev2;
+    if (reset_seen)
+      judging = 1'b1;
     model.begin_step(step_no);
     if (rate_on && rate_first >= 0 && model.pending_writes > 0)
       rate_waiting++;
-    check_outputs(reset_seen);
-    model.epoch_sample(step_no, epoch_cur, reset_seen, cfg_cpl_valid, cfg_cpl_data);
-    if (model.changes.size() > changes_seen) begin
-      changes_seen = model.changes.size();
-      on_epoch_change(model.changes[$].step, model.changes[$].old_epoch);
+
+    // Before the first reset has acted the outputs hold whatever the registers powered up with.
+    if (judging) begin
+      check_outputs(reset_seen);
+      model.epoch_sample(step_no, epoch_cur, reset_seen, cfg_cpl_valid, cfg_cpl_data);
+      if (model.changes.size() > changes_seen) begin
+        changes_seen = model.changes.size();
+        on_epoch_change(model.changes[$].step, model.changes[$].old_epoch);
+      end
+      for (int p = 0; p < PORTS; p++)
+        model.response(step_no, p, rsp[p], reset_seen);
     end
-    for (int p = 0; p < PORTS; p++)
-      model.response(step_no, p, rsp[p], reset_seen);
 
     // reset
     if (rst_next && !rst_prev1) begin
