@@ -303,7 +303,15 @@ all eight ports look up every cycle, and the traffic holds all of these:
 
 A write whose bank stays busy is placed within I + 1 cycles after it becomes
 the oldest in the window, since the schedule leaves every bank idle at least
-once in that time.
+once in that time. This bound holds while ``cfg_cpl_ready`` is 1. When the
+switch holds completions back, younger writes that complete at once (no slot,
+bad opcode, bad bank) can take the room in the completion buffer ahead of the
+oldest write.
+
+A bank has no free slot when neither its cached word nor the free-slot bitmap
+holds one at the moment the write is judged. Slots that a running retire is
+about to return do not count, so near the end of a drain the status of such a
+write depends on the retire's progress.
 
 Epochs
 ------
@@ -351,6 +359,8 @@ Requests that meet
        retire.
    * - A write that supersedes a slot that is not valid in the next epoch
      - Nothing changes for that slot. The write completes as usual.
+   * - A write whose ``old_index`` is the free slot that it is given
+     - The supersede is dropped, so the new entry is kept in that slot.
    * - A commit behind pending writes
      - Waits until they are placed. Their completions come first.
    * - A commit while the old epoch is still draining or retiring
@@ -360,8 +370,11 @@ Requests that meet
    * - Start and end strobes in one cycle
      - Both count, so a count is unchanged when both carry its epoch.
    * - Strobes around a commit
-     - A start strobe counts against the epoch it carries. Start strobes with
-       the old epoch are allowed for S cycles after ``epoch_cur`` changes.
+     - A start strobe counts against the epoch it carries. When ``epoch_cur``
+       changes at edge T, start strobes with the old epoch may be sampled up
+       to edge T + S.
+   * - A strobe of an epoch at the commit that clears its count
+     - The clear wins, and the strobe is not counted.
 
 Reset
 -----
