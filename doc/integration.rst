@@ -16,7 +16,7 @@ Instantiation
 -------------
 
 ``pool`` takes no parameters. ``BANKS`` is fixed in ``pool_pkg`` when the
-macro is built (8, pending the first synthesis), so every pool on the chip is
+macro is built (6), so every pool on the chip is
 the same macro.
 
 .. code-block:: systemverilog

@@ -32,7 +32,7 @@ Partition  ``cluster``  ``u_cluster0`` (NW), ``u_cluster1`` (NE),      ``cluster
 - The cluster field of a request selects the partition by its number. The
   partition takes no parameter override, so the four copies are one netlist.
 - ``BANKS``, the number of banks per cluster, is the one sizing parameter, in
-  ``pool_pkg``. It is 8, pending the first synthesis (see Cell budget).
+  ``pool_pkg``. It is 6, set after the first synthesis (see Cell budget).
 - S, R, I and B are the limits that the switch must honour, with the values
   given in *Sabal-TUE interface*, section Parameters.
 
@@ -281,16 +281,16 @@ estimates. The workload run of the testbench measures the rate
 (``update_placed_pct``) with R = 256, S at its limit, busy runs of B cycles and
 a commit every 1,024 writes, and also prints the bitmap port occupancy.
 
-Eight lookups a cycle over 32 banks keep a given bank busy in a quarter of the
-cycles (8 / (4 x ``BANKS``) in general).
+Eight lookups a cycle over the 24 banks keep a given bank busy in a third of
+the cycles (8 / (4 x ``BANKS``) in general).
 
 - **Independent lookups.** The window stalls only when all four of its writes
   name busy banks. With four different banks that chance is
-  (8 x 7 x 6 x 5) / (32 x 31 x 30 x 29), about 0.2%, so above 99% of cycles
+  (8 x 7 x 6 x 5) / (24 x 23 x 22 x 21), about 0.7%, so above 99% of cycles
   place a write.
 - **Single-bank burst.** Every write in the window names the same bank, so the
   window gains nothing and a write is placed when that bank is idle, in about
-  75% of cycles.
+  67% of cycles at 6 banks.
 - **Commit.** The commit waits until the last write ahead of it is placed and
   has reached the planes (two cycles), and then takes one cycle of the ``wr_``
   port for the copy. Nothing behind it is placed meanwhile, so it costs about
@@ -457,9 +457,10 @@ spine edge is free for pins. The crossbars, planes and port registers fill the
 rest, toward the spine edge. The partition routes on M1 to M5, and the banks
 block M1 to M4, so signals cross them on M5 only.
 
-The sizes below are derived from the bank macro, the margins above and the
-cell budget, at 8 banks and 53% starting utilization (standard cells after synthesis plus macros, over the
-core). The cell area of the first synthesis will correct them.
+The sizes below were derived from the bank macro, the margins above and the
+cell budget, at 8 banks and 53% starting utilization (standard cells after
+synthesis plus macros, over the core), before the first synthesis. The
+partition as built, at 6 banks, is given after them.
 
 ==============================  ===================================  ====================
 Item                            Derivation                           Value
@@ -475,8 +476,10 @@ Mean cell area                  5,670 / 33,000 cells                 about 0.17 
 ==============================  ===================================  ====================
 
 After synthesis the height is set so that the measured cell area and the banks
-fill 53% of the core. At 7 banks the odd bank keeps a pin channel of its own
-and the width is about 203 um. At 6 banks it is about 172 um.
+fill 53% of the core. At 6 banks the floorplan script derives a core of
+172.37 x 143.10 um (4,642 um2 of cells with scan flops and 8,427 um2 of
+banks, 53.0%), and the die is 174.53 x 152.82 um with an 8.64 um routing strip
+above the bank row for the write bus (run R02).
 
 About 1,370 pins leave a partition: 1,040 ``rsp_``, 120 ``req_``, 155 ``wr_``,
 44 ``ret_`` and 11 for clock, reset and scan. All fit on the 145 um spine
@@ -494,14 +497,20 @@ before the M5 straps.
 Die
 ~~~
 
-=================  ==========================  ======================
-Item               Derivation                  Value
-=================  ==========================  ======================
-Spine              planned                     about 50 um
-Die width          2 x 220 + 50                490 um
-Die height         2 x 145 + 12                302 um, about 305 um
-                                               with the edge margin
-=================  ==========================  ======================
+=================  ==========================  ======================  ==============
+Item               Derivation                  Planned (8 banks)       As built
+=================  ==========================  ======================  ==============
+Spine              planned                     about 50 um             50.06 um
+Channel            at most 12 um               12 um                   11.88 um
+Die width          2 x partition + spine       490 um                  399.11 um
+Die height         2 x partition + channel     about 305 um            319.14 um
+=================  ==========================  ======================  ==============
+
+The floorplan script derives the built figures from the partition's
+abstract. The spine is the narrowest width of at least 50 um that is a whole
+number of sites and keeps the mirrored copies' pins on the top's tracks, and
+the channel the widest under 12 um that keeps the M2 and M4 pins of the R0 and
+MX copies on track.
 
 The pins per edge of the top are counted the same way. The 588 pins of each
 processor edge sit at the 50 um spine end, where M3, M5 and M7 offer about
@@ -551,24 +560,67 @@ partition crossings, and repeaters in the spine, come on top of these figures
 after placement.
 
 ``BANKS`` is set after the first synthesis, within 6 to 8, to the value whose
-total comes nearest 126,000 cells. The value now is 8, pending the first
-synthesis. Each bank holds 256 entries, so the pool holds 8,192 at 8 banks
-and 6,144 at 6. The update rate also falls with fewer banks (see Update
-rate).
+total comes nearest 126,000 cells. The first synthesis (run R01) measured
+34,233 cells per partition at 8 banks, 29,913 at 7 and 26,681 at 6, and
+18,450 in the top, so the totals are 155,400, 138,100 and 125,200. ``BANKS``
+is 6. Each bank holds 256 entries, so the pool holds 6,144 entries in 29
+SRAMs. The update rate also falls with fewer banks (see Update rate).
 
 Protocol models
 ---------------
 
 The commit, drain and retire protocol and the engine's pipeline are
-model-checked in two Murphi models, which ``make model`` runs outside CI.
+model-checked in two Murphi models, which ``make model`` runs outside CI in
+about five minutes. ``make -C protocol hazards`` removes one fix at a time and
+passes only when each gives its counterexample.
 
-- The protocol model exchanges the messages between the switch, the engine
-  and the partitions. A message that a state does not expect is an error.
-- The pipeline model steps the engine cycle by cycle, with the window, the
-  busy vector, the cached words, the summaries, the bitmap port and the retire
-  pipeline, and only the stalls and bypasses stated above.
+=============  ====================================================  ==========  =====
+Model          Size                                                   States      Time
+=============  ====================================================  ==========  =====
+epochs         1 bank, 1 slot, 2 packets, epochs modulo 4, S = 0,     1,692,345   143 s
+               R = 4
+engine         1 bank, 2 words of 2 slots, window 1, I = 2            2,062,921   95 s
+engine-window  1 bank, 2 words of 1 slot, window 3                    1,477,924   62 s
+=============  ====================================================  ==========  =====
 
-Both check that every lookup sees the table of its own epoch, that no slot is
-lost or allocated twice, that completions and commits keep their order, and
-that the engine cannot deadlock while the schedule honours I. Each
-counterexample becomes a run of the testbench.
+The times were taken on a loaded machine and vary by about 30%.
+
+- The epochs model exchanges the messages between the switch, the engine and
+  a bank. A message that a state does not expect is an error (a strobe against
+  a trusted count of zero, a lookup that finds its epoch retired or sees
+  another table, a set on a valid slot, a commit before its copy).
+- The engine model steps the pipeline one edge at a time with the latencies
+  above: write issue, plane update two edges later, retire read, free set,
+  write-back, refill, cached word and summary bits.
+
+Both check that every lookup sees the table of its own epoch and that no slot
+is allocated while in use. The engine model also checks, by a watchdog, that
+the oldest packet waits at most 11 cycles. "No slot lost" rests on an argument
+rather than a liveness property: a slot leaves the free pool only by
+allocation, and every retire returns exactly the slots clear in the current
+and the next plane.
+
+The models found these rules, which the engine follows:
+
+- A write that is given the free slot it supersedes keeps its entry, since a
+  set and a clear of one slot end clear in the partition.
+- The clear of a count at a commit wins over a strobe at that edge. A count is
+  trusted only with at least R cycles between reset and its clear, and R - 1
+  fails.
+- The drain margin S + 2 suffices and S + 1 fails, so S + 3 keeps one cycle.
+- An allocation issued in a cycle counts as in flight, so a retire read of that
+  bank waits. A refill owns the bitmap port and skips a word whose retire is in
+  flight.
+- Under completion back-pressure, younger writes that complete at once can
+  starve the oldest one. The interface states that the I + 1 bound needs
+  completions to be taken.
+
+Removing each fix gives a counterexample: the trust rule (second review case
+1), the drain margin (DR-2), the broadcast copy (case 2), the retire blocking
+rules (case 3 and three related races) and the no-slot completion (DR-3).
+
+The models leave out several banks, the four-deep window with more than one
+slot per word, count saturation at 1,023, reset in the engine model, the bitmap
+initialisation and the completion contents. Epochs modulo 4 stand for modulo 8
+because the engine compares an epoch only for equality with the current one
+and its two neighbours.
