@@ -85,6 +85,7 @@ module pool
   );
 
   // DISTRIBUTION
+  logic [1:0][EPOCH_W-1:0] lookup_epoch;
   logic [PLANE_W-1:0] plane_cur;
   logic [PLANE_W-1:0] plane_drain;
   logic drain_live;
@@ -106,7 +107,7 @@ module pool
     .clk         (clk),
     .rst_n       (rst_q),
     .request     (request),
-    .epoch_cur   (epoch_cur),
+    .epoch_cur   (lookup_epoch[0]),
     .plane_cur   (plane_cur),
     .plane_drain (plane_drain),
     .drain_live  (drain_live),
@@ -124,7 +125,7 @@ module pool
     .clk         (clk),
     .rst_n       (rst_q),
     .request     (request),
-    .epoch_cur   (epoch_cur),
+    .epoch_cur   (lookup_epoch[1]),
     .plane_cur   (plane_cur),
     .plane_drain (plane_drain),
     .drain_live  (drain_live),
@@ -171,6 +172,7 @@ module pool
     .epoch_end_valid   (epoch_end_valid),
     .epoch_end_id      (epoch_end_id),
     .epoch_cur         (epoch_cur),
+    .lookup_epoch      (lookup_epoch),
     .plane_cur         (plane_cur),
     .plane_drain       (plane_drain),
     .drain_live        (drain_live),

@@ -16,6 +16,7 @@ module pool_tb;
   localparam int LOOKUP_RUNS = 1;         // each port holds a bank for 1 to B cycles
   localparam int LOOKUP_EXACT = 2;        // each port holds a bank for exactly B cycles
   localparam int LOOKUP_HOLD = 3;         // port 0 holds one bank for I cycles, then leaves it for one
+  localparam int LOOKUP_SWEEP = 4;        // every slot of every bank, slot by slot
 
   // WRITE KINDS
   localparam int WRITE_INSERT = 0;
@@ -26,6 +27,7 @@ module pool_tb;
   localparam int WRITE_STALE = 5;         // insert, and supersede a slot that is not valid
   localparam int WRITE_STALE_DELETE = 6;  // supersede a slot that is not valid
   localparam int WRITE_DELETE_NEW = 7;    // delete a slot written in this batch
+  localparam int WRITE_DELETE_AT = 8;     // delete the slot that the plan names
 
   // PACKET PLANS
   localparam int PLAN_SPREAD = 0;         // write to a bank that the three writes before did not name
@@ -39,6 +41,7 @@ module pool_tb;
     int pair;
     int write;
     int opcode;
+    int slot;
   } plan_t;
 
   // DUT PORTS
@@ -133,6 +136,9 @@ module pool_tb;
   int bad_bank_pct = 0;
   int focus_epoch = 0;
   int focus_until = -1;
+  int sweep_start = 0;
+  int sweep_slots = SLOTS;           // slots 0 to sweep_slots - 1 of every bank
+  int sweep_epochs [$];
   bit [REQ_W-1:0] request [PORTS];
 
   // PACKET STATE
@@ -161,6 +167,7 @@ module pool_tb;
   int deleted_slot [PAIRS];
   int cpl_ready_pct = 100;
   bit cpl_stall = 1'b0;
+  bit commit_noise = 1'b0;           // commits carry random bits and a missing bank in the fields that they ignore
 
   // MEASUREMENTS
   bit rate_on = 1'b0;
@@ -218,10 +225,38 @@ module pool_tb;
     return candidates[below(candidates.size())];
   endfunction
 
+  // Each cycle of a sweep serves one group of eight banks, one bank a port. With a single group every bank is
+  // busy in every cycle, so the sweep leaves them idle for one cycle after every I.
+  function automatic int sweep_groups();
+    return (BANKS * CLUSTERS + PORTS - 1) / PORTS;
+  endfunction
+
+  function automatic int sweep_count(int t);
+    int position = t - sweep_start;
+    if (position < 0)
+      return -1;
+    if (sweep_groups() == 1) begin
+      if (position % (I_CYCLES + 1) == I_CYCLES)
+        return -1;
+      position = position - position / (I_CYCLES + 1);
+    end
+    return position < sweep_groups() * sweep_slots * sweep_epochs.size() ? position : -1;
+  endfunction
+
   // A bank that a port leaves stays idle for the next cycle, so no bank is busy for longer than one run.
   function automatic void plan_step(int t);
     bit [PAIRS-1:0] busy = '0;
     bit [PAIRS-1:0] freed = '0;
+    if (lookup_mode == LOOKUP_SWEEP) begin
+      int count = sweep_count(t);
+      int groups = sweep_groups();
+      for (int p = 0; p < PORTS; p++) begin
+        int position = count < 0 ? -1 : (count % groups) * PORTS + (p + count / groups) % PORTS;
+        plan_pair[t % LOOKAHEAD][p] = position >= 0 && position < BANKS * CLUSTERS
+                                      ? pair_of(position / BANKS, position % BANKS) : -1;
+      end
+      return;
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (run_left[p] > 0)
         busy[run_pair[p]] = 1'b1;
@@ -328,8 +363,15 @@ module pool_tb;
         continue;
       cluster = pair / BANK_SLOTS;
       bank = pair % BANK_SLOTS;
-      epoch = pick_epoch(p);
-      index = pick_index(epoch, cluster, bank);
+      if (lookup_mode == LOOKUP_SWEEP) begin
+        int round = sweep_count(step_no) / sweep_groups();
+        epoch = sweep_epochs[round / sweep_slots];
+        index = round % sweep_slots;
+      end
+      else begin
+        epoch = pick_epoch(p);
+        index = pick_index(epoch, cluster, bank);
+      end
       request[p] = encode_request(cluster, bank, index, epoch);
       if (BANKS < BANK_SLOTS && chance(bad_bank_pct))
         request[p][13:11] = 3'(BANKS + below(BANK_SLOTS - BANKS));
@@ -495,6 +537,11 @@ module pool_tb;
 
     if (plan.kind == PLAN_COMMIT) begin
       beat = encode_packet(OPCODE_COMMIT, tag, 0, 0, 1'b0, 1'b0, 0, '0);
+      if (commit_noise) begin
+        beat[235:0] = 236'({random_entry(), random_entry()});
+        if (BANKS < BANK_SLOTS)
+          beat[233:231] = 3'(BANKS + below(BANK_SLOTS - BANKS));
+      end
       item = new(beat);
       return item;
     end
@@ -530,6 +577,11 @@ module pool_tb;
     case (write)
       WRITE_INSERT:
         insert = 1'b1;
+      WRITE_DELETE_AT: begin
+        supersede = 1'b1;
+        old_index = plan.slot;
+        targeted[cluster][bank][old_index] = 1'b1;
+      end
       WRITE_REPLACE, WRITE_DELETE, WRITE_DELETE_NEW: begin
         old_index = write == WRITE_DELETE_NEW ? pick_new_target(pair) : pick_target(cluster, bank);
         insert = write == WRITE_REPLACE;
@@ -561,6 +613,7 @@ module pool_tb;
     plan.pair = pair;
     plan.write = write;
     plan.opcode = opcode;
+    plan.slot = -1;
     plans.push_back(plan);
   endfunction
 
@@ -571,6 +624,11 @@ module pool_tb;
 
   function automatic void push_bank(int pair, int write);
     push_plan(PLAN_BANK, pair, write, OPCODE_WRITE);
+  endfunction
+
+  function automatic void push_delete_at(int pair, int slot);
+    push_bank(pair, WRITE_DELETE_AT);
+    plans[$].slot = slot;
   endfunction
 
   function automatic void push_commit();
@@ -822,6 +880,68 @@ module pool_tb;
     late_at_change = 1'b1;
     stale_pct = 4;
   endtask
+
+  task automatic commit_now();
+    int target = model.commits_done + 1;
+    push_commit();
+    run_until_commits(target);
+  endtask
+
+  // Looks up the first slots of every bank in each of the epochs.
+  task automatic sweep(int epochs [$], int slots);
+    int length;
+    sweep_epochs = epochs;
+    sweep_slots = slots;
+    sweep_start = step_no + 1;
+    length = sweep_groups() * slots * epochs.size();
+    if (sweep_groups() == 1)
+      length += length / I_CYCLES;
+    set_lookup_mode(LOOKUP_SWEEP);
+    run_until_step(sweep_start + length);
+    set_lookup_mode(LOOKUP_OFF);
+  endtask
+
+  task automatic sweep_current();
+    int epochs [$] = '{model.pin_epoch};
+    sweep(epochs, SLOTS);
+  endtask
+
+  // A sweep of half the slots outlasts R + S + 3 cycles, the latest drain.
+  task automatic sweep_draining();
+    int epochs [$] = '{(model.pin_epoch + EPOCHS - 1) % EPOCHS};
+    sweep(epochs, SLOTS / 2);
+  endtask
+
+  // The retire walks every bitmap word of the pool, at most one a cycle, so 500 cycles leave a wide margin.
+  task automatic wait_retire();
+    while (!model.window_open)
+      step();
+    run(500);
+  endtask
+
+  // Inserts go round the banks of the pool, so that neighbours in the stream name different banks.
+  function automatic void push_fill(int per_bank);
+    for (int i = 0; i < per_bank; i++)
+      for (int cluster = 0; cluster < CLUSTERS; cluster++)
+        for (int bank = 0; bank < BANKS; bank++)
+          push_bank(pair_of(cluster, bank), WRITE_INSERT);
+  endfunction
+
+  function automatic void push_delete_all();
+    for (int i = 0; i < SLOTS; i++)
+      for (int cluster = 0; cluster < CLUSTERS; cluster++)
+        for (int bank = 0; bank < BANKS; bank++)
+          push_bank(pair_of(cluster, bank), WRITE_DELETE);
+  endfunction
+
+  // Slot 32w+i stays when i mod 8 is w, so every word keeps slots at positions that every other word frees.
+  function automatic void push_delete_thin();
+    for (int slot = 0; slot < SLOTS; slot++)
+      if ((slot % 32) % 8 != slot / 32)
+        for (int cluster = 0; cluster < CLUSTERS; cluster++)
+          for (int bank = 0; bank < BANKS; bank++)
+            push_delete_at(pair_of(cluster, bank), slot);
+  endfunction
 
   function automatic void figure(string name, real value);
     $display("FIGURE %s %0.1f", name, value);
@@ -1117,6 +1237,95 @@ module pool_tb;
       error($sformatf("update rate %0.1f%% with busy runs of B cycles is below 95%%", placed));
   endtask
 
+  // Every bank of the pool filled, thinned, refilled, emptied and refilled, with every slot looked up in each
+  // epoch, then a reset with full tables. Inserts follow a commit at once, so that they reach the next plane
+  // before the retire reads it, and the two batches that delete land in different planes. Each epoch value is
+  // looked up once while it drains with packets in flight and a trusted count.
+  task automatic test_full_banks();
+    int full = BANKS * CLUSTERS;
+    int no_slot_expected = 0;
+    step_limit = 80000;
+    reset_pool(8);
+    packet_rate = 20;
+    residence_min = R_CYCLES / 4;
+    residence_max = R_CYCLES / 2;
+    late_at_change = 1'b1;
+    commit_noise = 1'b1;
+
+    // fill, the last two words in batches of their own
+    push_fill(SLOTS - 64);
+    commit_now();
+    push_fill(32);
+    sweep_current();
+    run_until_idle();
+    commit_now();
+    push_fill(32);
+    sweep_current();
+    run_until_idle();
+    wait_retire();
+    push_fill(1);
+    no_slot_expected += full;
+    run_until_idle();
+    commit_now();
+    sweep_draining();
+    sweep_current();
+    commit_now();
+
+    // thin out, then refill once the retire is over
+    push_delete_thin();
+    sweep_draining();
+    sweep_current();
+    run_until_idle();
+    commit_now();
+    sweep_draining();
+    sweep_current();
+    commit_now();
+    push_fill(SLOTS - SLOTS / 8 + 1);
+    no_slot_expected += full;
+    sweep_draining();
+    sweep_current();
+    run_until_idle();
+    commit_now();
+    sweep_draining();
+    sweep_current();
+    commit_now();
+    sweep_draining();
+    sweep_current();
+    commit_now();
+
+    // empty, two commits with no writes, refill
+    push_delete_all();
+    sweep_draining();
+    run_until_idle();
+    commit_now();
+    sweep_draining();
+    sweep_current();
+    commit_now();
+    sweep_current();
+    commit_now();
+    push_fill(SLOTS + 1);
+    no_slot_expected += full;
+    sweep_current();
+    run_until_idle();
+    commit_now();
+    sweep_current();
+    commit_now();
+    sweep_draining();
+
+    // reset with every plane full
+    reset_pool(4);
+    sweep_current();
+    commit_now();
+    push_fill(SLOTS + 1);
+    no_slot_expected += full;
+    sweep_current();
+    run_until_idle();
+    commit_now();
+    sweep_current();
+    if (model.no_slot_completions != no_slot_expected)
+      error($sformatf("%0d no-slot completions, expected %0d", model.no_slot_completions, no_slot_expected));
+  endtask
+
   // Protocol errors of the switch and of the configuration stream.
   task automatic test_errors();
     int stalled_at;
@@ -1126,6 +1335,7 @@ module pool_tb;
     start_traffic(90);
     stale_pct = 6;
     bad_bank_pct = 2;
+    commit_noise = 1'b1;
 
     // start strobes for epochs that are not live; epoch 2 becomes next at the first commit
     for (int i = 0; i < 12; i++)
@@ -1142,7 +1352,7 @@ module pool_tb;
         9: push_bank(pair_of(i % CLUSTERS, 2), WRITE_NOTHING);
         default: ;
       endcase
-      if (BANKS < BANK_SLOTS && i % 20 == 4)
+      if (BANKS < BANK_SLOTS && i % 5 == 4)
         push_plan(PLAN_RAW, 0, 0, OPCODE_WRITE);
     end
     push_commit();
@@ -1224,6 +1434,7 @@ module pool_tb;
       "reset_uncounted": test_reset_uncounted();
       "busy_runs": test_busy_runs();
       "errors": test_errors();
+      "full_banks": test_full_banks();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
