@@ -61,8 +61,8 @@ set_output_delay {*}$outside -max 485 [get_ports epoch_cur*]
 set_output_delay {*}$outside -min 0 [get_ports epoch_cur*]
 
 # RESET AND SCAN
-# Sign-off holds scan_en at 0 in this mode, and the flow times it at this clock so that its
-# tree stays short and shift paths get their hold repair.
+# Sign-off holds scan_en at 0 in this mode. The flow leaves it free, so that shift paths get
+# their hold repair, and eases its setup in a file of its own.
 set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 485 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs

@@ -22,6 +22,7 @@ synth-pool: $(SYNTH_DIR)/pool/pool.v
 # without looking at dependencies, so the dependencies live here.
 CLUSTER_WORK = $(abspath $(BUILD_DIR))/flow/cluster
 CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/cluster/base
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/cluster/base
 CLUSTER_CONFIG = $(abspath flow/cluster/config.mk)
 FLOW_SCRIPTS = flow/scripts
 
@@ -57,15 +58,81 @@ $(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_3_place_gp.odb
 	$(CLUSTER_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $@
 
+# CLOCK TREE AND ROUTING
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb \
+		$(addprefix $(FLOW_SCRIPTS)/,cluster_cts_pre.tcl cluster_cts_post.tcl clock_arrival.tcl)
+	$(CLUSTER_FLOW) do-4_1_cts do-4_cts
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
+	$(CLUSTER_FLOW) do-5_1_grt
+
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
+	$(CLUSTER_FLOW) do-5_2_route
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb
+	$(CLUSTER_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE
+# The final report writes 6_final.odb, .def, .v and .spef, and sign-off reads the DEF and
+# the GDS. Both corners are then timed on the SPEF.
+$(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb
+	$(CLUSTER_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def
+	$(CLUSTER_FLOW) do-gds
+
+$(CLUSTER_REPORTS)/6_routed_timing.rpt: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/routed_reports.tcl
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/routed_reports.tcl) RUN_LOG_NAME_STEM=6_routed_reports
+	test -s $@
+
+$(BUILD_DIR)/flow/cluster_final.png: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/layout_image.tcl
+	LEFS="$(CLUSTER_LEFS)" DEF=$< IMAGE=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/layout_image.tcl
+
+# HAND-OFF VIEWS
+# The top reads the partition as an abstract and one timing view a corner. Each view is
+# written in a session with its own corner alone, from the functional SDC without its
+# driving cells.
+CLUSTER_HANDOFF = $(abspath $(BUILD_DIR))/handoff/cluster
+CLUSTER_VIEW_FLOW = $(CLUSTER_FLOW) HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	VIEW_SDC=$(CLUSTER_HANDOFF)/cluster_views.sdc
+
+$(CLUSTER_HANDOFF)/cluster_views.sdc: constraints/cluster_func.sdc $(FLOW_SCRIPTS)/view_constraints.tcl
+	mkdir -p $(@D)
+	tclsh $(FLOW_SCRIPTS)/view_constraints.tcl $< $@
+
+$(CLUSTER_HANDOFF)/cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_HANDOFF)/cluster_views.sdc \
+		$(FLOW_SCRIPTS)/cluster_timing_view.tcl
+	$(CLUSTER_VIEW_FLOW) VIEW_CORNER=$* run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/cluster_timing_view.tcl) \
+		RUN_LOG_NAME_STEM=7_view_$*
+	test -s $@ && test -s $(@D)/cluster_$*.spef
+
+$(CLUSTER_HANDOFF)/cluster.lef: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/cluster_abstract.tcl
+	mkdir -p $(@D)
+	$(CLUSTER_VIEW_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/cluster_abstract.tcl) \
+		RUN_LOG_NAME_STEM=7_abstract
+	test -s $@ && test -s $(@D)/cluster.v
+
+$(CLUSTER_HANDOFF)/cluster.gds: $(CLUSTER_RESULTS)/6_final.gds
+	cp $< $@
+
+$(CLUSTER_HANDOFF)/cluster.sdc: constraints/cluster_func.sdc
+	cp $< $@
+
+CLUSTER_VIEWS = $(addprefix $(CLUSTER_HANDOFF)/,cluster.lef cluster_slow.lib cluster_fast.lib \
+	cluster_typical.lib cluster.gds cluster.sdc)
+
 # The placed layout as DEF, for sign-off's early run and the pictures, and its timing at
 # both corners.
 $(CLUSTER_RESULTS)/placed.def: $(CLUSTER_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/placed_reports.tcl
 	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/placed_reports.tcl) RUN_LOG_NAME_STEM=3_placed_reports
 
+CLUSTER_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+
 $(BUILD_DIR)/flow/cluster_placed.png: $(CLUSTER_RESULTS)/placed.def $(FLOW_SCRIPTS)/layout_image.tcl
-	LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-		asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-		asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)" DEF=$< IMAGE=$@ \
+	LEFS="$(CLUSTER_LEFS)" DEF=$< IMAGE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/layout_image.tcl
 
 # A trial global route of the placed design, which is not kept as a stage.
@@ -83,12 +150,19 @@ cluster-check-floorplan-cases: $(CLUSTER_RESULTS)/placed.def
 	tests/cases/floorplan_bank_r90.sh $<
 
 .PHONY: cluster-synth cluster-floorplan cluster-gp cluster-place cluster-placed-def cluster-picture
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-views
 cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 cluster-gp: $(CLUSTER_RESULTS)/3_3_place_gp.odb
 cluster-place: $(CLUSTER_RESULTS)/3_place.odb
 cluster-placed-def: $(CLUSTER_RESULTS)/placed.def
 cluster-picture: $(BUILD_DIR)/flow/cluster_placed.png
+cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
+cluster-grt: $(CLUSTER_RESULTS)/5_1_grt.odb
+cluster-route: $(CLUSTER_RESULTS)/5_2_route.odb
+cluster-final: $(CLUSTER_REPORTS)/6_routed_timing.rpt $(BUILD_DIR)/flow/cluster_final.png
+cluster-gds: $(CLUSTER_RESULTS)/6_final.gds
+cluster-views: $(CLUSTER_VIEWS)
 
 .PHONY: clean-cluster-layout
 clean-cluster-layout:

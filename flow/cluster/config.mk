@@ -15,6 +15,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The flow repairs at the two corners, and the hand-off writes a typical view too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
@@ -38,3 +40,21 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# CLOCK TREE
+# BUFx12 in SLVT keeps the tree at 8 levels and about 260 ps of insertion at the slow
+# corner, where the LVT tree took 11 levels and 370 ps, and the top has to match it. The
+# skew bound stops the tree builder from spending skew on slack, since the port registers
+# must arrive within 44 ps of the mean. Timing is repaired in the hook, once the SDC has
+# been read again with the tree in place.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -max_skew 30 -max_slew 50
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/cluster_cts_pre.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/cluster_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_SDC = $(SDC_FILE)
+
+# TIMING REPAIR
+# Hold is repaired to 15 ps. Flat timing across the top reads hold inside a partition a
+# few ps worse than the partition alone, and the top has no way to repair it there.
+export HOLD_SLACK_MARGIN = 15

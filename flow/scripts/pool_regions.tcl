@@ -175,6 +175,7 @@ fence header_west $header [list [list $interface_end $band_bottom $spine_west $b
 fence header_east [members {u_header.stage_east*}] \
   [list [list $spine_east $channel_middle $die_width $channel_middle {top bottom}]]
 
+
 # PARTITION PORTS
 # Every register that meets a partition port sits within the 60 um of spine wire that the
 # partition's port budget leaves the top. The distribution registers of a half take the
@@ -192,6 +193,49 @@ foreach {half west} {north u_cluster0 south u_cluster2} {
   fence merge_$half [members [list u_merge_$half.*]] [list \
     [list $spine_west $low $spine_west $high right] \
     [list $spine_east $low $spine_east $high left]]
+}
+
+# HEADER CROSSING
+# Between the stages each bit crosses the spine at the height of its own pins, over the
+# partitions on M6, and not along the channels. Through the mouth row beside the engine its
+# 512 wires made a quarter of the router's faults there. Each bit gets a repeater in a band
+# across the middle of the spine at the height of its half's pins, and both halves of the
+# wire keep to M6 and M7. The repeaters are held, since placement would remove them.
+proc port_span {first last} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low 1e12
+  set high -1e12
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set box [[lindex [[$block findBTerm "hdr_in\[$bit\]"] getBPins] 0] getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]
+}
+
+set repeater_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+foreach {half first last} {north 256 511 south 0 255} {
+  set west_box [lindex [[$block findRegion merge_$half] getBoundaries] 0]
+  set east_box [lindex [[$block findRegion merge_$half] getBoundaries] 1]
+  set band_west [expr {double(min([$west_box xMax], [$east_box xMax])) / $dbu}]
+  set band_east [expr {double(max([$west_box xMin], [$east_box xMin])) / $dbu}]
+  lassign [port_span $first $last] low high
+  set middle [expr {($low + $high) / 2.0}]
+  set repeaters {}
+  set crossing {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells "u_header.stage_west\\\[$bit\\\]*"] -filter "direction == output"]]
+    set repeater [insert_buffer -buffer_cell $repeater_cell -net [get_full_name $net] \
+      -location [list [expr {($band_west + $band_east) / 2.0}] $middle] \
+      -buffer_name header_repeater -net_name header_crossing]
+    set_dont_touch $repeater
+    lappend repeaters $repeater
+    lappend crossing {*}[get_nets -of_objects [get_pins -of_objects $repeater]]
+  }
+  set_net_routing -layers M6-M7 $crossing
+  fence header_$half $repeaters \
+    [list [list [expr {$band_west + 1.0}] $middle [expr {$band_east - 1.0}] $middle {top bottom}]]
 }
 
 # The engine's write and retire registers serve all four partitions, whose write and retire

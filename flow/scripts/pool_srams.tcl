@@ -2,9 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAMS
-# The staging buffer forms two back-to-back pairs around the row of the channel mouths, which
-# stays free for the clock root and the channel wires. The west column faces its pins west
-# (R0), the east column east (MY), each toward the engine logic beside it.
+# The staging buffer forms two back-to-back pairs above and below the row of the channel
+# mouths, which stays free for the clock root and the channel wires. The west column faces
+# its pins west (R0), the east column east (MY), each toward the engine logic beside it.
 set north_west [[$block findInst u_cluster0] getBBox]
 set south_west [[$block findInst u_cluster2] getBBox]
 set north_east [[$block findInst u_cluster1] getBBox]
@@ -28,21 +28,28 @@ set regfile_width [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] ge
 set regfile_height [expr {double([[[ord::get_db] findMaster fakeregfile_64x64] getHeight]) / $dbu}]
 set bitmap_height [expr {double([[[ord::get_db] findMaster fakeram7_256x32] getHeight]) / $dbu}]
 set west_column [expr {$middle_x - $regfile_width}]
-set gap 2.0
 
+# The pairs stand 20 um (north) and 30 um (south) clear of the mouth row. The partitions'
+# write, retire and request pins all lie at the channel corners, and with the pairs 2 um
+# from the row their wires, the engine's port registers and the crossing response bits met
+# in a passage 13 um high, where detailed routing left 4,300 faults. The south pair also
+# clears the band of header repeaters at the height of the south header pins.
+set north_clearance 20.0
+set south_clearance 30.0
+set gap 2.0
 place_macro -macro_name [lindex $staging 0] -orientation R0 \
-  -location [list $west_column [expr {$corridor_top + $gap}]]
+  -location [list $west_column [expr {$corridor_top + $north_clearance}]]
 place_macro -macro_name [lindex $staging 1] -orientation MY \
-  -location [list $middle_x [expr {$corridor_top + $gap}]]
+  -location [list $middle_x [expr {$corridor_top + $north_clearance}]]
 place_macro -macro_name [lindex $staging 2] -orientation R0 \
-  -location [list $west_column [expr {$corridor_bottom - $gap - $regfile_height}]]
+  -location [list $west_column [expr {$corridor_bottom - $south_clearance - $regfile_height}]]
 place_macro -macro_name [lindex $staging 3] -orientation MY \
-  -location [list $middle_x [expr {$corridor_bottom - $gap - $regfile_height}]]
+  -location [list $middle_x [expr {$corridor_bottom - $south_clearance - $regfile_height}]]
 
 # The free-slot bitmap sits under the west column of the south pair with its pins facing the
 # middle of the spine, where the slot allocator goes.
 place_macro -macro_name $bitmap -orientation MY \
-  -location [list $west_column [expr {$corridor_bottom - 2 * $gap - $regfile_height - $bitmap_height}]]
+  -location [list $west_column [expr {$corridor_bottom - $south_clearance - $gap - $regfile_height - $bitmap_height}]]
 
 # Every macro keeps its place from here on.
 foreach name [concat $staging $bitmap] {

@@ -46,7 +46,7 @@ proc chain_head {bterm} {
 
 # Hands the scan_out pin, and the port buffers in front of it, from its tie cell to the
 # chain's last QN.
-proc chain_tail {bterm last_net} {
+proc chain_tail {bterm last_net chain} {
     set sink $bterm
     set net [$bterm getNet]
     while {1} {
@@ -63,13 +63,39 @@ proc chain_tail {bterm last_net} {
         set net [$sink getNet]
     }
     $sink disconnect
-    $sink connect $last_net
+    if {$sink eq $bterm} {
+        port_buffer $bterm $last_net $chain
+    } else {
+        $sink connect $last_net
+    }
 
     # The tie cell goes once it drives nothing.
     if {![llength [loads_of $net]] && ![llength [$net getBTerms]]} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $net
     }
+}
+
+# Global placement takes the buffers off tied outputs and puts none back, and a port that
+# meets a register with no buffer between fails sign-off. The new buffer stands at the
+# pin, and dont_touch keeps the repairs from taking it out again.
+proc port_buffer {bterm net chain} {
+    set block [$bterm getBlock]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+        scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 }
 
 # Orders a wedge ring by ring, outward or inward, with the bearing alternating.
@@ -138,7 +164,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         puts $record "$chain [$flop getName]"
     }
-    chain_tail [$block findBTerm scan_out\[$chain\]] $net
+    chain_tail [$block findBTerm scan_out\[$chain\]] $net $chain
     puts "Scan chain $chain: [llength $members] flops"
 }
 close $record

@@ -1,0 +1,203 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The nets from a net back through the buffers and inverter pairs that timed placement put
+# on it, the first last; the last is NULL if the inverters do not pair up.
+proc behind_buffers {net} {
+  set nets [list $net]
+  set inverted 0
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match *INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match *BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+  if {$inverted} {
+    lappend nets NULL
+  }
+  return $nets
+}
+
+# Hands an output port from the tie cell that the RTL gave it, and the buffers between, to
+# a new net. Cells that then drive nothing are removed.
+proc drive_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  while {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      error "$name was driven by $master, not by a tie cell"
+    }
+    set next NULL
+    if {[string match BUF* $master]} {
+      set next [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+
+# PARTITION CHAINS
+# Chain k of partition c runs from scan_in[4c+k], which the RTL ties to it, to
+# scan_out[4c+k].
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cluster"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort $partitions]
+set partition_chains 0
+foreach mterm [[[$block findInst [lindex $partitions 0]] getMaster] getMTerms] {
+  if {[string match scan_in* [$mterm getName]]} {
+    incr partition_chains
+  }
+}
+set long_nets {}
+foreach name $partitions {
+  set inst [$block findInst $name]
+  if {![regexp {(\d+)$} $name -> index]} {
+    error "partition $name carries no number"
+  }
+  for {set chain 0} {$chain < $partition_chains} {incr chain} {
+    set port [expr {$partition_chains * $index + $chain}]
+    set nets [behind_buffers [[$inst findITerm "scan_in\[$chain\]"] getNet]]
+    if {[lindex $nets end] ne [port_net "scan_in\[$port\]"]} {
+      error "$name/scan_in\[$chain\] is not tied to scan_in\[$port\]"
+    }
+    lappend long_nets {*}$nets
+    set output [$inst findITerm "scan_out\[$chain\]"]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_${port}_partition"]
+      $output connect $net
+    }
+    drive_port "scan_out\[$port\]" $net
+    lappend long_nets $net
+  }
+}
+
+# TOP FLOPS BY LOCATION
+# Top chains start and end at the scan pins at the west mouth. The flops are cut by their
+# bearing from there into two wedges a chain, and each chain runs out through the first
+# wedge in rings 5 um wide, taken alternately clockwise and anticlockwise, and comes back
+# through the second.
+set first_chain [expr {[llength $partitions] * $partition_chains}]
+set chains 0
+while {[$block findBTerm "scan_in\[[expr {$first_chain + $chains}]\]"] ne "NULL"} {
+  incr chains
+}
+set pin_box [[lindex [[$block findBTerm "scan_in\[$first_chain\]"] getBPins] 0] getBBox]
+set corner_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set corner_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set ring 5.0
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $corner_x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - $corner_y}]
+  lappend flops [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $ring)}] $inst]
+}
+if {!$chains || ![llength $flops]} {
+  error "nothing to stitch: $chains top scan inputs, [llength $flops] scan flops"
+}
+set flops [lsort -real -index 0 $flops]
+set wedge [expr {([llength $flops] + 2 * $chains - 1) / (2 * $chains)}]
+
+proc by_rings {wedge outward} {
+  set keyed [lmap entry $wedge {
+    lassign $entry bearing ring inst
+    list $ring [expr {$ring % 2 ? -$bearing : $bearing}] $inst
+  }]
+  set direction [expr {$outward ? "-increasing" : "-decreasing"}]
+  lmap entry [lsort $direction -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lindex $entry 2
+  }
+}
+
+# TOP CHAINS
+# Each QN feeds the next SI, so the chain inverts at every stage. The order goes to
+# scan_chains.txt beside the databases.
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [expr {$first_chain + $chain}]
+  set start [expr {2 * $chain * $wedge}]
+  set members [concat \
+    [by_rings [lrange $flops $start [expr {$start + $wedge - 1}]] 1] \
+    [by_rings [lrange $flops [expr {$start + $wedge}] [expr {$start + 2 * $wedge - 1}]] 0]]
+  set net [port_net "scan_in\[$port\]"]
+  foreach flop $members {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      error "[$flop getName] is stitched already"
+    }
+    $scan_input connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_${port}_[$flop getId]"]
+      $output connect $net
+    }
+    puts $record "$port [$flop getName]"
+  }
+  drive_port "scan_out\[$port\]" $net
+  puts "Scan chain $port: [llength $members] flops"
+}
+close $record
+
+# The partition chains cross half the die between the scan pins at the west mouth and the
+# partitions' scan pins beside the spine, with 115 ps to do it in at the func clock (485 ps
+# outside the pool, 600 outside the partition). They take the fast layers.
+set_net_routing -layers M6-M7 [lmap net $long_nets { get_nets [$net getName] }]
+
+# Every scan flop is on a chain, and no scan output is left on a tie cell.
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    error "[$inst getName] is on no chain"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      error "[$bterm getName] is still tied"
+    }
+  }
+}
