@@ -55,3 +55,21 @@ ci-layout:
 	$(MAKE) cluster-placed-def
 	$(MAKE) early
 	$(MAKE) cluster-check-floorplan
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then sign-off on the partition, on the top,
+# and the project's own scripts. A sign-off run ends with exit 0 when every miss is listed
+# in signoff/pending, so each verdict line is kept in the log for the README.
+.PHONY: signoff signoff-cluster signoff-pool
+signoff: signoff-cluster signoff-pool
+	$(MAKE) -k signoff-scripts
+
+signoff-cluster: cluster-gds cluster-views
+	$(SIGNOFF) run signoff/cluster.toml -j 4
+
+signoff-pool: pool-gds pool-views signoff-cluster
+	$(SIGNOFF) run signoff/pool.toml -j 4
+
+# HAND-OFF
+.PHONY: handoff
+handoff: cluster-views pool-views

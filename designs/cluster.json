@@ -61,7 +61,8 @@
       "+test=dr7_reset_commit",
       "+test=reset_uncounted",
       "+test=busy_runs",
-      "+test=errors"
+      "+test=errors",
+      "+test=full_banks"
     ],
     "instance": "dut.u_cluster0"
   },
