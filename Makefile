@@ -40,13 +40,13 @@ early-pool: $(SYNTH_DIR)/pool/pool.v
 # What every landing runs: the testbench and its mutants through sign-off, the partition
 # through placement with its gates, the equivalence of its placed netlist with the RTL,
 # sign-off's early checks on both levels and the floorplan check.
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-layout
 ci: ci-bench ci-layout
 
 ci-bench:
-	$(SIGNOFF) run signoff/pool.toml --only $(CI_CHECKS) --out $(BUILD_DIR)/signoff/pool.ci
+	$(SIGNOFF) run signoff/pool.toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/pool.ci
 
 ci-layout:
 	$(MAKE) cluster-gp
