@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst setup slack at
+SS and the worst hold slack at FF, in ps; overflow is from global route (a
+trial route where the stage was placement). Area is the standard-cell area.
+Each record is in this folder under the run's name.
+
+=====  ========  =================  =========  ========  ========  ==============  =====  ===========
+Run    Level     Stage reached      WNS        TNS       Hold      Overflow        DRC    Area (um2)
+=====  ========  =================  =========  ========  ========  ==============  =====  ===========
+R01    both      synthesis          n/a        n/a       n/a       n/a             n/a    n/a
+R02a   cluster   placement, 8 bk    -97.7      -335      n/a       45,197 (32%)    n/a    n/a
+R02b   cluster   placement, 8 bk    +58.5      0         n/a       1,452 (3.5%)    n/a    n/a
+R02c   cluster   placement, 6 bk    +106.1     0         +5.3      71 (1.4%)       n/a    4,642
+R03a   cluster   sign-off           +49.7      0         +14.1     none real       0      n/a
+R03b   cluster   sign-off           +24.0      0         +12.5     none real       0      5,317
+R04    pool      placement          -305.4     -16,199   -20.2     2,691 (0.6%)    n/a    3,947
+=====  ========  =================  =========  ========  ========  ==============  =====  ===========
+
+R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
+was timed with the partition's views from R03 and ideal clocks; its worst paths
+are the scan inputs into the partitions and one engine path.
