@@ -52,6 +52,8 @@ The design is **not signed off**. Its state at this commit:
 - The top is placed, clock-tree built and routed by its flow, but has had no
   sign-off run yet. Its placement missed 888 ps by 305 ps, on scan-input paths
   into the partitions and an engine path that has since been pipelined.
+- At the top level the bench and its mutants pass in sign-off (the CI
+  checks), and the early constraint checks pass on both levels.
 - Every known miss is in `signoff/pending` with its figure; the project's own
   scripts (`make signoff-scripts`) are in `mk/signoff_scripts.mk`.
 
