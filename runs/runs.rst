@@ -16,8 +16,13 @@ R02c   cluster   placement, 6 bk    +106.1     0         +5.3      71 (1.4%)    
 R03a   cluster   sign-off           +49.7      0         +14.1     none real       0      n/a
 R03b   cluster   sign-off           +24.0      0         +12.5     none real       0      5,317
 R04    pool      placement          -305.4     -16,199   -20.2     2,691 (0.6%)    n/a    3,947
+R05    pool      CI checks          n/a        n/a       n/a       n/a             n/a    n/a
 =====  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
 was timed with the partition's views from R03 and ideal clocks; its worst paths
 are the scan inputs into the partitions and one engine path.
+
+R05 is the CI check of the top at commit 671eb06 and later: sign-off's lock,
+design, bench (14 items) and mutants checks all pass, and the partition's flow
+through placement with its gates took 11 minutes from a clean clone.
