@@ -33,7 +33,7 @@ protocol model and the pipeline model are the two Murphi models that
      - Serious
      - The interface states S, and a drain needs a zero count and at least
        S + 3 cycles since the commit.
-     - ``dr2_idle_commit``; protocol model
+     - ``dr2_boundary``; protocol model
    * - DR-3. A bank with no free slot deadlocks the commit
      - A bank with 6 free slots gets 7 replacing writes in one batch. The
        seventh waits for a slot that only the next commit can free, the commit
@@ -69,7 +69,7 @@ protocol model and the pipeline model are the two Murphi models that
      - Serious
      - The interface states I, and the traffic for which 95% holds (any four
        consecutive writes name four banks).
-     - ``dr6_single_bank``; pipeline model (deadlock under I)
+     - ``dr6_one_bank``; pipeline model (deadlock under I)
    * - DR-7. Reset under traffic corrupts the packet counts
      - Reset with 20 old-epoch packets in flight. Their end strobes after
        release either wrap a count, so the epoch never drains, or, with
@@ -117,35 +117,35 @@ protocol model and the pipeline model are the two Murphi models that
        and old packets get wrong hits.
      - Serious
      - C4.
-     - ``sr1_reset_counts``; protocol model
+     - ``reset_uncounted``; protocol model
    * - SR-2. Commit published before a bank's plane copy
      - A batch writes only banks 0 to 6 of cluster 0 and keeps the write port
        busy. The per-bank copy of bank 7 waits, and the next commit publishes
        epoch 4's bits in that bank.
      - Serious
      - C1.
-     - ``sr2_partial_copy``; pipeline model
+     - ``dr4_reuse``, ``full_banks``; pipeline model
    * - SR-3. Retire write-back after an allocation
      - A retire issued at t samples its word at t+2. An allocation from that
        word issued at t+1 sets its plane bit at t+3. The retire writes the
        stale free set at t+5, and the live slot is allocated again.
      - Serious
      - C5.
-     - ``sr3_retire_race``; pipeline model
+     - ``dr6_one_bank``; pipeline model
    * - SR-4. Permitted busy runs cut the update rate
      - Eight ports each hold a bank for 64 cycles, and every fourth write names
        a held bank. The four-deep window fills with blocked writes and about
        25% of cycles place a write.
      - Serious
      - C6.
-     - ``sr4_busy_runs``; ``workload``
+     - ``busy_runs``; ``workload``
    * - C1. Plane copy broadcast at the commit
      - SR-2.
      - Serious
      - In the commit cycle the top sends one copy to all four partitions, and
        every bank copies the new current plane into the new next plane. It is
        a flip-flop update, so it needs no idle slot.
-     - ``sr2_partial_copy``; pipeline model
+     - ``dr4_reuse``, ``full_banks``; pipeline model
    * - C2. Retire reads only the planes
      - No failing case. The plan read each word in an idle slot of its bank,
        but the planes are flip-flops, so the read needs no slot and no second
@@ -168,7 +168,7 @@ protocol model and the pipeline model are the two Murphi models that
      - Eight saturating counts with a trusted bit. A count is cleared when its
        epoch becomes next, and trusted if that is at least R cycles after
        reset. An untrusted epoch drains R + S + 3 cycles after its commit.
-     - ``sr1_reset_counts``; ``dr7_reset_commit``; ``reset_mid``; protocol
+     - ``reset_uncounted``; ``dr7_reset_commit``; ``reset_mid``; protocol
        model
    * - C5. Retire blocking rules
      - SR-3.
@@ -176,14 +176,14 @@ protocol model and the pipeline model are the two Murphi models that
      - No retire read of a word while an allocation from its bank or a refill
        of the word is in flight, and no allocation or refill from the word
        while its retire is in flight.
-     - ``sr3_retire_race``; pipeline model
+     - ``dr6_one_bank``; pipeline model
    * - C6. Busy-run limit B
      - SR-4.
      - Serious
      - I bounds progress only. The 95% rate is promised for busy runs of at
        most B = 4 cycles of one bank, and the update-rate run drives them at
        that limit.
-     - ``sr4_busy_runs``; ``workload``
+     - ``busy_runs``; ``workload``
    * - C7. Two lookups to one bank in one cycle
      - No failing case. The plan called it a protocol error and left the
        outcome open, which cannot be verified.
