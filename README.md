@@ -12,8 +12,8 @@ stages. The block is built in ASAP7 at 1.125 GHz (888 ps).
 ![The routed top level](doc/images/pool.png)
 
 The routed top level, with its four partitions (NW, NE, SW, SE) drawn as
-blocks around the central spine; `doc/images/cluster.png` shows the routed
-partition with its row of six banks. Both pictures are made by the flow's
+blocks around the central spine. A second picture shows the routed
+partition with its row of six banks (in the same folder). Both pictures are made by the flow's
 picture scripts (`make pool-final`, `make cluster-final`) and scaled down.
 
 ## Targets and results
@@ -54,8 +54,8 @@ The design is **not signed off**. Its state at this commit:
   into the partitions and an engine path that has since been pipelined.
 - At the top level the bench and its mutants pass in sign-off (the CI
   checks), and the early constraint checks pass on both levels.
-- Every known miss is in `signoff/pending` with its figure; the project's own
-  scripts (`make signoff-scripts`) are in `mk/signoff_scripts.mk`.
+- Every known miss is in the sign-off folder's pending list with its figure.
+  The project's own scripts run with `make signoff-scripts`.
 
 `BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
 126,000 cells (run R01); the pool therefore holds 29 SRAMs, not 37.
@@ -76,14 +76,14 @@ larger disk.
 The flow needs the installed `signoff` command, which is the project's
 sign-off, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator
 and KLayout, and four team tools for synthesis, place and route, simulation and
-equivalence. `tools/README.rst` names them with their versions and the step that
-each runs.
+equivalence. The `tools/` folder names them with their versions and the step that each
+runs.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with its floorplan and clocking.
-- `doc/interface.rst`: everything seen at the ports, to verify from.
-- `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the review table.
-- `runs/`: the table of runs and a record of each run that decided something.
-- `signoff/pending`: every item that is not met, with its figure and cause.
+The documents in `doc/` are *Sabal-TUE specification* (the plan, with its
+floorplan and clocking), *Sabal-TUE interface* (everything seen at the ports,
+to verify from), *Sabal-TUE integration notes* and *Sabal-TUE design review*.
+`runs/` holds the table of runs and a record of each run that decided
+something, and the sign-off folder holds the configurations, the locked limits
+and the list of pending items with their figures.
