@@ -53,8 +53,9 @@ export IO_PLACER_V = M5 M7
 export PDN_TCL = $(DESIGN_DIR)/../scripts/pool_pdn.tcl
 
 # PLACEMENT
-# The port registers stand at their pins, so ports get no buffer of their own.
-export DONT_BUFFER_PORTS = 1
+# Every port gets a buffer of its own, which sign-off asks for at every port that switches,
+# although the port registers stand at their pins.
+export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

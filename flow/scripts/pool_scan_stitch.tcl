@@ -41,36 +41,70 @@ proc behind_buffers {net} {
   return $nets
 }
 
-# Hands an output port from the tie cell that the RTL gave it, and the buffers between, to
-# a new net. Cells that then drive nothing are removed.
+# Hands an output port from the tie cell that the RTL gave it to a new net. The port's own
+# buffer stays in front of it; the tie cell, and any buffers behind the port buffer, are
+# removed once they drive nothing.
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
+  set sink $bterm
   set old [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
+  set driver [driver_of $old]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set sink [[$driver getInst] findITerm A]
+    set old [$sink getNet]
+  }
+  $sink disconnect
+  $sink connect $net
   while {$old ne "NULL" && ![llength [$old getBTerms]]} {
-    set driver NULL
+    set driver [driver_of $old]
     set loads 0
     foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal]} {
         incr loads
       }
     }
     if {$loads || $driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     if {![string match TIE* $master] && ![string match BUF* $master]} {
       error "$name was driven by $master, not by a tie cell"
     }
     set next NULL
     if {[string match BUF* $master]} {
-      set next [[$driver findITerm A] getNet]
+      set next [[$inst findITerm A] getNet]
     }
-    odb::dbInst_destroy $driver
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
     set old $next
   }
+}
+
+# The net that a top chain starts from: behind the port's own buffer, which a port without
+# loads did not get from placement and gets here, beside its pin.
+proc chain_start {name} {
+  set block [ord::get_db_block]
+  set net [port_net $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength $loads]} {
+    error "$name already has loads"
+  }
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set base [string map {\[ _ \] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${base}_buffer"]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${base}_buffered"]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # PARTITION CHAINS
@@ -162,7 +196,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [concat \
     [by_rings [lrange $flops $start [expr {$start + $wedge - 1}]] 1] \
     [by_rings [lrange $flops [expr {$start + $wedge}] [expr {$start + 2 * $wedge - 1}]] 0]]
-  set net [port_net "scan_in\[$port\]"]
+  set net [chain_start "scan_in\[$port\]"]
   foreach flop $members {
     set scan_input [$flop findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
@@ -201,3 +235,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# SUPPLIES
+global_connect

@@ -14,7 +14,6 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] pool_final.tcl]
 
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files differ only by the
