@@ -46,7 +46,7 @@ The design is **not signed off**. Its state at this commit:
   for each serious plan-review finding and for the four cases of the second
   review. The two protocol models run clean (`make model`).
 - The partition is routed to GDS with its hand-off views. In its last whole
-  sign-off run every check passed but `mutants` (22 of 30 caught, needs 26)
+  sign-off run every check passed but `mutants` (22 of 30 caught, needs 26; a later mutants run with the full-bank bench run caught 28 of 30 and 20 of 20 control)
   and `record`; `power` and `ir` passed in a separate run of the same
   layout. It is not signed off until one whole run passes.
 - The top is placed, clock-tree built and routed by its flow, but has had no
