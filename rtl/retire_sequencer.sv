@@ -35,6 +35,8 @@ module retire_sequencer
   output logic [2:0] result_word,
   output logic [BANK_COUNT-1:0] result_select,
   output logic [WORD_BITS-1:0] result_free,
+  output logic result_any,                  // result_free is not empty
+  output logic [4:0] result_lowest,         // lowest slot of result_free
   input  logic result_taken
 );
 
@@ -197,6 +199,8 @@ module retire_sequencer
   logic [1:0] read_pointer;
   logic [2:0] queued;
   logic [DEPTH-1:0][WORD_BITS-1:0] queue;
+  logic [DEPTH-1:0] queue_any;
+  logic [DEPTH-1:0][4:0] queue_lowest;
 
   always_comb begin
     arrival = 1'b0;
@@ -235,9 +239,21 @@ module retire_sequencer
     end
 
     assign queue[entry] = free;
+    assign queue_any[entry] = free != '0;
+
+    always_comb begin
+      queue_lowest[entry] = '0;
+      for (int position = WORD_BITS - 1; position >= 0; position--) begin
+        if (free[position]) begin
+          queue_lowest[entry] = 5'(position);
+        end
+      end
+    end
   end
 
   assign result_valid = queued != '0;
   assign result_free = queue[read_pointer];
+  assign result_any = queue_any[read_pointer];
+  assign result_lowest = queue_lowest[read_pointer];
 
 endmodule

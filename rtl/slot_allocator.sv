@@ -14,6 +14,7 @@ module slot_allocator
   // SCHEDULER
   input  logic [BANK_COUNT-1:0] allocate,             // decided in this cycle, at most one bit
   input  logic allocating,                            // allocate is not zero
+  input  logic [BANK_COUNT-1:0] wanted,               // an insert waits in the window
   output logic [BANK_COUNT-1:0] bank_ready,
   output logic [BANK_COUNT-1:0] bank_none,
   output logic [BANK_COUNT-1:0][INDEX_W-1:0] bank_slot,
@@ -28,6 +29,8 @@ module slot_allocator
   input  logic [2:0] result_bank,
   input  logic [2:0] result_word,
   input  logic [WORD_BITS-1:0] result_free,
+  input  logic result_any,
+  input  logic [4:0] result_lowest,
   output logic result_taken
 );
 
@@ -67,6 +70,7 @@ module slot_allocator
   logic [BANK_COUNT-1:0][4:0] third_bit;
   logic [BANK_COUNT-1:0] third_valid;
   logic [BANK_COUNT-1:0] more;
+  logic [BANK_COUNT-1:0][4:0] top_bit;                // the slot last put into the queue
   logic [BANK_COUNT-1:0] empty;                       // the cached word is used up
   logic [BANK_COUNT-1:0][WORDS-1:0] summary;          // bitmap words with free slots, not cached
   logic [BANK_COUNT-1:0] summary_any;                 // of the summary one edge earlier
@@ -81,8 +85,6 @@ module slot_allocator
       end
     end
   end
-
-  assign empty = ~next_valid & ~second_valid & ~third_valid & ~more;
 
   // REFILL
   // An empty bank reads the lowest bitmap word that its summary marks. Refill
@@ -136,13 +138,15 @@ module slot_allocator
   // FOLLOWING SLOT
   // One bank per cycle finds the free slot above the last one in its queue:
   // the bank that allocated at the last edge, else the bank refilled at the
-  // last edge, else the lowest bank whose queue has room.
+  // last edge, else the lowest bank that an insert in the window waits for
+  // and whose queue had room at the last edge. A search for a bank whose
+  // queue has filled meanwhile changes nothing.
   logic [BANK_COUNT-1:0] follow_select;
   logic [BANK_COUNT-1:0] follow_source;               // copy of follow_select for the word and base
   logic [BANK_COUNT-1:0] follow_next;
   logic [BANK_COUNT-1:0] room;
   logic [BANK_COUNT-1:0] topup;
-  logic [BANK_COUNT-1:0][4:0] last_bit;
+  logic [BANK_COUNT-1:0] topup_next;
   logic [WORD_BITS-1:0] follow_cache;
   logic [4:0] follow_base;
   logic [WORD_BITS-1:0] follow_free;
@@ -153,9 +157,8 @@ module slot_allocator
     follow_cache = '0;
     follow_base = '0;
     for (int index = 0; index < BANK_COUNT; index++) begin
-      last_bit[index] = third_valid[index] ? third_bit[index] : (second_valid[index] ? second_bit[index] : next_bit[index]);
       follow_cache |= cache[index] & {WORD_BITS{follow_source[index]}};
-      follow_base |= last_bit[index] & {5{follow_source[index]}};
+      follow_base |= top_bit[index] & {5{follow_source[index]}};
     end
     for (int position = 0; position < WORD_BITS; position++) begin
       follow_free[position] = follow_cache[position] && 5'(position) > follow_base;
@@ -165,15 +168,23 @@ module slot_allocator
   assign follow_bit = lowest_bit(follow_free);
   assign follow_any = follow_free != '0;
 
-  assign room = more & ~third_valid & ~follow_select;
+  assign room = more & ~third_valid & wanted;
 
   always_comb begin
-    topup = '0;
+    topup_next = '0;
     for (int index = BANK_COUNT - 1; index >= 0; index--) begin
       if (room[index]) begin
-        topup = '0;
-        topup[index] = 1'b1;
+        topup_next = '0;
+        topup_next[index] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      topup <= '0;
+    end else begin
+      topup <= topup_next;
     end
   end
 
@@ -221,19 +232,18 @@ module slot_allocator
   assign rewrite = result_valid && !result_cached && !refill;
   assign result_taken = result_valid && !refill;
 
-  // The rewritten summary bit is decoded ahead, and rewrite only enables it.
-  logic [WORDS-1:0] result_word_select;
-  logic result_any;
-  logic [BANK_COUNT-1:0] rewrite_bank;
+  // A rewrite reaches the summary one edge later, from the staged word and
+  // its free flag. The bank is still blocked then, so no refill reads the
+  // summary in between.
+  logic [BANK_COUNT-1:0] rewritten;
 
-  always_comb begin
-    for (int word = 0; word < WORDS; word++) begin
-      result_word_select[word] = result_word == 3'(word);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewritten <= '0;
+    end else begin
+      rewritten <= result_select & {BANK_COUNT{rewrite}};
     end
   end
-
-  assign result_any = result_free != '0;
-  assign rewrite_bank = result_select & {BANK_COUNT{rewrite}};
 
   // CACHE LOAD
   // A refilled word goes into its bank at the edge after the bitmap read. A
@@ -268,8 +278,8 @@ module slot_allocator
   always_ff @(posedge clk) begin
     staged_word <= result_word;
     staged_data <= result_free;
-    staged_bit <= lowest_bit(result_free);
-    staged_any <= result_free != '0;
+    staged_bit <= result_lowest;
+    staged_any <= result_any;
   end
 
   always_comb begin
@@ -313,7 +323,6 @@ module slot_allocator
     // SLOT QUEUE
     logic loading;
     logic following;
-    logic shift;
     logic closing;
     logic [4:0] kept_next_bit;
     logic kept_next_valid;
@@ -327,7 +336,6 @@ module slot_allocator
     assign loading = landing_here || staged[index];
     assign following = follow_select[index] && more[index] && !loading;
     assign closing = !next_valid[index] && second_valid[index];
-    assign shift = allocate[index] || closing;
     assign shifted_next_bit = second_valid[index] ? second_bit[index] : next_bit[index];
 
     always_comb begin
@@ -349,64 +357,108 @@ module slot_allocator
     // The late allocation selects only among registers.
     assign next_valid_next = (allocate[index] && !loading) ? second_valid[index] : kept_next_valid;
 
-    // Second and third place, after the move down, then the new slot goes
-    // into the lower free one of them.
+    // Second and third place are prepared with and without the move down,
+    // the new slot going into the lower free one of them, and the late
+    // allocation selects.
+    logic pushing;
+    logic [4:0] held_second_bit;
+    logic held_second_valid;
+    logic [4:0] held_third_bit;
+    logic held_third_valid;
+    logic [4:0] moved_second_bit;
+    logic moved_second_valid;
+    logic [4:0] moved_third_bit;
+    logic moved_third_valid;
+    logic held_full;
+
+    assign pushing = following && follow_any;
+
     always_comb begin
-      if (shift) begin
-        second_bit_next = third_bit[index];
-        second_valid_next = third_valid[index];
-        third_bit_next = third_bit[index];
-        third_valid_next = 1'b0;
-      end else begin
-        second_bit_next = second_bit[index];
-        second_valid_next = second_valid[index];
-        third_bit_next = third_bit[index];
-        third_valid_next = third_valid[index];
+      held_second_bit = second_bit[index];
+      held_second_valid = second_valid[index];
+      held_third_bit = third_bit[index];
+      held_third_valid = third_valid[index];
+      if (closing) begin
+        held_second_bit = third_bit[index];
+        held_second_valid = third_valid[index];
+        held_third_valid = 1'b0;
       end
-      if (following && follow_any) begin
-        if (!second_valid_next) begin
-          second_bit_next = follow_bit;
-          second_valid_next = 1'b1;
-        end else if (!third_valid_next) begin
-          third_bit_next = follow_bit;
-          third_valid_next = 1'b1;
-        end
+      held_full = held_second_valid && held_third_valid;
+      if (pushing && !held_second_valid) begin
+        held_second_bit = follow_bit;
+        held_second_valid = 1'b1;
+      end else if (pushing && !held_third_valid) begin
+        held_third_bit = follow_bit;
+        held_third_valid = 1'b1;
       end
       if (landing_here) begin
-        second_valid_next = 1'b0;
-        third_valid_next = 1'b0;
+        held_second_valid = 1'b0;
+        held_third_valid = 1'b0;
       end else if (staged[index]) begin
-        second_bit_next = staged_second;
-        second_valid_next = staged_second_any;
-        third_valid_next = 1'b0;
+        held_second_bit = staged_second;
+        held_second_valid = staged_second_any;
+        held_third_valid = 1'b0;
       end
     end
 
-    // The slot numbers have no reset, since they count only while valid.
+    always_comb begin
+      moved_second_bit = third_valid[index] ? third_bit[index] : follow_bit;
+      moved_second_valid = third_valid[index] || pushing;
+      moved_third_bit = follow_bit;
+      moved_third_valid = third_valid[index] && pushing;
+    end
+
+    assign second_bit_next = (allocate[index] && !loading) ? moved_second_bit : held_second_bit;
+    assign second_valid_next = (allocate[index] && !loading) ? moved_second_valid : held_second_valid;
+    assign third_bit_next = (allocate[index] && !loading) ? moved_third_bit : held_third_bit;
+    assign third_valid_next = (allocate[index] && !loading) ? moved_third_valid : held_third_valid;
+
+    logic more_next;
+
+    always_comb begin
+      more_next = more[index];
+      if (landing_here) begin
+        more_next = landing_any;
+      end else if (staged[index]) begin
+        more_next = staged_second_any;
+      end else if (following) begin
+        more_next = follow_any;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         next_valid[index] <= 1'b0;
         second_valid[index] <= 1'b0;
         third_valid[index] <= 1'b0;
         more[index] <= 1'b0;
+        empty[index] <= 1'b1;
       end else begin
         next_valid[index] <= next_valid_next;
         second_valid[index] <= second_valid_next;
         third_valid[index] <= third_valid_next;
-        if (landing_here) begin
-          more[index] <= landing_any;
-        end else if (staged[index]) begin
-          more[index] <= staged_second_any;
-        end else if (following) begin
-          more[index] <= follow_any;
-        end
+        more[index] <= more_next;
+        empty[index] <= !(next_valid_next || second_valid_next || third_valid_next || more_next);
       end
     end
+
+    // The slot numbers have no reset, since they count only while valid.
+    // A new slot is dropped when the queue is full, and top_bit then stays.
+    logic accepted;
+
+    assign accepted = pushing && (allocate[index] || !held_full);
 
     always_ff @(posedge clk) begin
       next_bit[index] <= (allocate[index] && !loading) ? shifted_next_bit : kept_next_bit;
       second_bit[index] <= second_bit_next;
       third_bit[index] <= third_bit_next;
+      if (landing_here) begin
+        top_bit[index] <= landing_bit;
+      end else if (staged[index]) begin
+        top_bit[index] <= staged_second_any ? staged_second : staged_bit;
+      end else if (accepted) begin
+        top_bit[index] <= follow_bit;
+      end
     end
 
     // REFILL AND SUMMARY
@@ -427,8 +479,8 @@ module slot_allocator
       for (int word = 0; word < WORDS; word++) begin
         if (refill_select[index] && first_word[index] == 3'(word)) begin
           summary_next[word] = 1'b0;
-        end else if (rewrite_bank[index] && result_word_select[word]) begin
-          summary_next[word] = result_any;
+        end else if (rewritten[index] && staged_word == 3'(word)) begin
+          summary_next[word] = staged_any;
         end
       end
     end
@@ -461,7 +513,8 @@ module slot_allocator
         bank_none[index] <= 1'b0;
       end else begin
         bank_ready[index] <= next_valid_next && !blocking[index];
-        bank_none[index] <= !allocate[index] && (loading ? !kept_next_valid : empty[index]) && summary[index] == '0 && !refilling[index] && !(result_valid && result_select[index]);
+        bank_none[index] <= !allocate[index] && (loading ? !kept_next_valid : empty[index]) && summary[index] == '0
+                            && !refilling[index] && !(result_valid && result_select[index]) && !rewritten[index];
       end
     end
 

@@ -144,6 +144,7 @@ module update_engine
   logic [BANK_COUNT-1:0][INDEX_W-1:0] bank_slot;
   logic [BANK_COUNT-1:0] allocate;
   logic allocating;
+  logic [BANK_COUNT-1:0] wanted;
   logic commit_allowed;
   logic commit;
   logic [EPOCH_W-1:0] current_epoch;
@@ -176,6 +177,7 @@ module update_engine
     .bank_slot         (bank_slot),
     .allocate          (allocate),
     .allocating_any    (allocating),
+    .wanted            (wanted),
     .commit_allowed    (commit_allowed),
     .current_epoch     (current_epoch),
     .plane_next        (plane_next),
@@ -206,6 +208,8 @@ module update_engine
   logic [2:0] result_bank;
   logic [2:0] result_word;
   logic [31:0] result_free;
+  logic result_any;
+  logic [4:0] result_lowest;
   logic result_taken;
 
   slot_allocator u_allocator (
@@ -215,6 +219,7 @@ module update_engine
     .init_done      (init_done),
     .allocate       (allocate),
     .allocating     (allocating),
+    .wanted         (wanted),
     .bank_ready     (bank_ready),
     .bank_none      (bank_none),
     .bank_slot      (bank_slot),
@@ -227,6 +232,8 @@ module update_engine
     .result_bank    (result_bank),
     .result_word    (result_word),
     .result_free    (result_free),
+    .result_any     (result_any),
+    .result_lowest  (result_lowest),
     .result_taken   (result_taken)
   );
 
@@ -280,6 +287,8 @@ module update_engine
     .result_word    (result_word),
     .result_select  (result_select),
     .result_free    (result_free),
+    .result_any     (result_any),
+    .result_lowest  (result_lowest),
     .result_taken   (result_taken)
   );
 

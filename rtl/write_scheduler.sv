@@ -33,6 +33,7 @@ module write_scheduler
   input  logic [BANK_COUNT-1:0][INDEX_W-1:0] bank_slot,
   output logic [BANK_COUNT-1:0] allocate,             // the bank allocates in this cycle
   output logic allocating_any,
+  output logic [BANK_COUNT-1:0] wanted,               // an insert waits in the window
 
   // EPOCHS
   input  logic commit_allowed,
@@ -82,6 +83,14 @@ module write_scheduler
       bad_bank[slot] = is_write[slot] && 4'(slot_bank[slot]) >= 4'(BANKS);
       write_ok[slot] = is_write[slot] && !bad_bank[slot];
       changes[slot] = write_ok[slot] && (slot_insert[slot] || slot_supersede[slot]);
+    end
+  end
+
+  // WAITING INSERTS
+  always_comb begin
+    wanted = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      wanted |= slot_select_copy[slot] & {BANK_COUNT{slot_valid[slot] && slot_insert[slot]}};
     end
   end
 
