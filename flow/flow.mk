@@ -4,13 +4,22 @@ RTL_FILES ?= rtl/pool_pkg.sv $(filter-out rtl/pool_pkg.sv,$(sort $(wildcard rtl/
 # SYNTHESIS
 SYNTH_DIR = $(BUILD_DIR)/synth
 
+# A level is synthesized into a folder of its own, and its results replace the last ones
+# only when the netlist differs, so that the layout behind it runs again for a change of
+# logic and not for a file touched elsewhere in the RTL.
+define synthesize
+	rm -rf $(@D)/next
+	mkdir -p $(@D)/next
+	$(SYNTH) $(1) $(@D)/next constraints/$(1)_func.sdc $(RTL_FILES) > $(@D)/next/synth.log 2>&1 || { tail -20 $(@D)/next/synth.log; exit 1; }
+	if cmp -s $(@D)/next/$(1).v $@; then echo "$(1): netlist unchanged"; else cp -a $(@D)/next/. $(@D)/; fi
+	rm -rf $(@D)/next
+endef
+
 $(SYNTH_DIR)/cluster/cluster.v: $(RTL_FILES) constraints/cluster_func.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	$(SYNTH) cluster $(@D) constraints/cluster_func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synthesize,cluster)
 
 $(SYNTH_DIR)/pool/pool.v: $(RTL_FILES) constraints/pool_func.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	$(SYNTH) pool $(@D) constraints/pool_func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(call synthesize,pool)
 
 .PHONY: synth-cluster synth-pool
 synth-cluster: $(SYNTH_DIR)/cluster/cluster.v
