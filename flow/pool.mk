@@ -55,7 +55,7 @@ $(POOL_RESULTS)/4_cts.odb: $(POOL_RESULTS)/3_place.odb \
 		$(addprefix $(FLOW_SCRIPTS)/,pool_cts_pre.tcl pool_cts_post.tcl pool_clock_balance.tcl clock_arrival.tcl)
 	$(POOL_FLOW) do-4_1_cts do-4_cts
 
-$(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/pool_grt_post.tcl
+$(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/pool_grt_post.tcl $(FLOW_SCRIPTS)/pool_clock_balance.tcl
 	$(POOL_FLOW) do-5_1_grt
 
 $(POOL_RESULTS)/5_2_route.odb: $(POOL_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/pool_route_post.tcl

@@ -67,10 +67,12 @@ foreach inst [$block getInsts] {
 set_net_routing -layers M6-M7 [lmap net $upper_nets { get_nets [$net getName] }]
 
 # SRAMS
-# Each SRAM clock pin joins the nearest leaf net of the free-running tree whose registers
-# stand within 10 ps of the register mean, so that it is clocked with the registers around
-# it. Leaves behind a clock gate are passed over, since the SRAMs run on the ungated clock,
-# and so are the early leaves that feed the clock gates.
+# Each SRAM gets a BUFx12 of its own beside the nearest leaf of the free-running tree whose
+# registers stand within 10 ps of the register mean, driven from the same net as that leaf,
+# so that it is clocked with the registers around it. Leaves behind a clock gate are passed
+# over, since the SRAMs run on the ungated clock, and so are the early leaves that feed the
+# clock gates. Each SRAM clock pin loads 25 fF; hung on a leaf, two of them took the slew at
+# its registers to 94 ps at the typical corner.
 proc free_running {inst root} {
   while {$inst ne $root} {
     set driver [driver_of [[$inst findITerm A] getNet]]
@@ -113,8 +115,13 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "no leaf of the free-running tree is within 10 ps of the register mean"
 }
+set by_sram {}
 foreach iterm $sram_pins {
-  set box [$iterm getBBox]
+  dict lappend by_sram [[$iterm getInst] getName] $iterm
+}
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {name iterms} $by_sram {
+  set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set best NULL
@@ -128,8 +135,18 @@ foreach iterm $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
+  set buffer [odb::dbInst_create $block $master "clock_sram[llength [$block getInsts]]"]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
 }
+global_connect
 
 # DELAY LINE
 # The partition's registers sit the view's insertion delay behind its clock pin, and the

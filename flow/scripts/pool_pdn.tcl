@@ -56,10 +56,11 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
 # SRAMS
 # Each SRAM gets M5 straps of its own across its M4 supply pins, joined to the M8 mesh
 # above it. Joined only by the core straps that happened to cross it, a staging SRAM
-# dropped 35 mV (5%) at sign-off. The pitch keeps most M5 tracks over the SRAMs for the
-# wires that cross the spine centre.
+# dropped 35 mV (5%) at sign-off, and with straps at a 2.16 um pitch 21 mV (3.1%). At
+# 1.08 um the straps leave about two thirds of the M5 tracks over the SRAMs to the wires
+# that cross the spine centre.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
   -voltage_domains CORE -halo $halo
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078

@@ -1,7 +1,7 @@
 # ROUTE AGAIN
-# Where the first call leaves faults (76 at the spine's east edge beside the mouth in one
-# run, where it stopped as the count no longer fell), a further call goes on from its
-# wires, up to twice.
+# Where a call leaves faults (76 at the spine's east edge beside the mouth in one run,
+# where it stopped as the count no longer fell), a further call goes on from its wires, up
+# to twice.
 proc route_faults {} {
   set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set faults [regexp -all {violation type:} [read $stream]]
