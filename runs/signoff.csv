@@ -1,0 +1,20 @@
+name,figure,value
+cluster,bench_bitmap_port_pct,15.5
+cluster,bench_busy_run_placed_pct,96.3
+cluster,bench_held_bank_write_gap_cycles,65
+cluster,bench_lookup_latency_max_cycles,8
+cluster,bench_lookup_latency_min_cycles,8
+cluster,bench_single_bank_placed_pct,68.5
+cluster,bench_update_placed_pct,98.5
+cluster,cell_area_um2,5316.98
+cluster,core_area_um2,24665.9
+cluster,die_area_um2,26671.4
+cluster,excepted_endpoints,0
+cluster,exceptions,2
+cluster,hold_slack_ns,0.01246
+cluster,period_ns,0.888
+cluster,power_mw,62.6311
+cluster,setup_slack_ns,0.023974
+cluster,synth_cells,28969
+cluster,timed_endpoints,28426
+cluster,wire_length_um,469239
