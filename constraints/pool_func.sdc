@@ -67,9 +67,11 @@ set test_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max 485 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
-# A chain input feeds only scan data pins, which this mode does not use, so its budget
-# outside is small. With 485 ps, scan_in[4] arrived 33 ps late at the north-east partition.
+# A chain input feeds only scan data pins, and nothing outside reads a chain output, while
+# scan_en is 0, so both keep small budgets outside. With 485 ps, scan_in[4] arrived 33 ps
+# late at the north-east partition, and scan_out[1] of that partition missed its own budget
+# by 12 ps on the way to the west edge.
 set_input_delay {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 485 [get_ports scan_out*]
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -76,13 +76,14 @@ export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/pool_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # TIMING REPAIR
-# Sign-off's extraction read two nets 5% over the 227 ps slew limit that the global-route
-# estimate had just inside it, so the repairs keep 10% in hand. Detailed routing took up to
-# 50 ps from header paths that met at global route, so setup repair keeps 20 ps in hand; a
-# round of repair after routing moved so many wires that it lost more than it won.
+# Sign-off's extraction read nets up to 5% over the 227 ps slew limit that the global-route
+# estimate had just inside it, three of them even with 10% in hand, so the repairs keep 20%.
+# Detailed routing took up to 50 ps from header paths that met at global route, so setup
+# repair keeps 20 ps in hand. A round of repair after routing moved so many wires that it
+# lost more than it won.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # GLOBAL ROUTE
 # The hook tunes the clock's delay line on global-route parasitics, then runs the stage's
