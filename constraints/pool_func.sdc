@@ -63,15 +63,14 @@ set_output_delay {*}$outside -min 0 [get_ports epoch_cur*]
 # RESET AND SCAN
 # Sign-off holds scan_en at 0 in this mode. The flow leaves it free, so that shift paths get
 # their hold repair, and eases its setup in a file of its own.
-set test_inputs [get_ports {rst_n scan_en}]
+set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 485 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-
-# A chain input feeds only scan data pins, and nothing outside reads a chain output, while
-# scan_en is 0, so both keep small budgets outside. With 485 ps, scan_in[4] arrived 33 ps
-# late at the north-east partition, and scan_out[1] of that partition missed its own budget
-# by 12 ps on the way to the west edge.
-set_input_delay {*}$outside -max 200 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$outside -max 485 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# No register or output depends on scan_in while scan_en is 0, so its setup paths in this
+# mode are false. Proof: the RTL of both levels leaves scan_in open, and sign-off's rtl and
+# equiv checks prove the routed netlist equal to the RTL with scan_en held at 0. Hold stays
+# timed. With the 485 ps outside, scan_in[4] reached the north-east partition 33 ps late.
+set_false_path -setup -from [get_ports scan_in*]

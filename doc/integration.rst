@@ -162,8 +162,7 @@ Ports                                      Edge   Pins  External delay
 ``cfg_in_*``, ``cfg_cpl_*``                west   324   485 ps
 ``epoch_*``                                west   11    485 ps
 ``clk``, ``rst_n``                         west   2     485 ps (reset)
-``scan_en``                                west   1     485 ps, 3 ns in shift
-``scan_in``, ``scan_out``                  west   40    200 ps, 3 ns in shift
+``scan_*``                                 west   41    485 ps, 3 ns in shift
 =========================================  =====  ====  =====================
 
 The processor pins sit at the middle of the north and south edges, at the ends
