@@ -50,3 +50,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_cluster*.scan_in"]
+modes = ["func"]
+reason = "scan data, which only a shift with scan_en at 1 reads; the func mode holds scan_en at 0, and its setup paths from scan_in are false"

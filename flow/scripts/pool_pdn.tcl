@@ -5,8 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GEOMETRY
-# The M8 offset puts one strap pair across the middle of both channels, whose rows have no
-# other way to the mesh.
+# The drop solver feeds each partition's current into the middle of its M5 supply pins, 23
+# a net at about 7.5 um, so the M8 pairs are centred on the partitions' middle rows, at a
+# thirtieth of the distance between those rows (5.49 um). A pair then also runs along the
+# middle of each channel. With pairs every 10.8 um, off the middle, sign-off read 26.6 mV
+# at the partitions on run R07, and the estimate gives 12.2 mV for this mesh. M9 pairs
+# every 10.8 um took another 1.5 mV off.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -20,12 +24,14 @@ set middle_y [expr {double([$south_west yMax] + [$north_west yMin]) / 2.0 / $dbu
 
 set mesh_width 1.0
 set mesh_spacing 1.0
-set m8_pitch 10.8
+set north_centre [expr {double([$north_west yMin] + [$north_west yMax]) / 2.0 / $dbu}]
+set south_centre [expr {double([$south_west yMin] + [$south_west yMax]) / 2.0 / $dbu}]
+set m8_pitch [expr {($north_centre - $south_centre) / 30.0}]
 set m9_width 1.6
 set m9_spacing 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set pair_height [expr {2 * $mesh_width + $mesh_spacing}]
-set m8_offset [expr {fmod($middle_y - $pair_height / 2.0 - $core_y, $m8_pitch)}]
+set m8_offset [expr {fmod($north_centre - $pair_height / 2.0 - $core_y, $m8_pitch)}]
 set pair_width [expr {2 * $m9_width + $m9_spacing}]
 set m9_offset [expr {fmod($middle_x - $pair_width / 2.0 - $core_x, $m9_pitch)}]
 set core_east [expr {double([$core xMax]) / $dbu}]
@@ -69,15 +75,6 @@ foreach {net centre} [list \
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $centre \
     -number_of_straps 1 -nets $net
 }
-# CHANNEL M8
-# The mesh puts one pair in the middle of each channel, so the outer rows drew their
-# current along 5 um of M5. A VDD strap below the pair and a VSS strap above it halve that
-# path. Both keep 2 um from the pair because pdngen drops a strap closer than that.
-foreach {net centre} [list VDD [expr {$middle_y - 4.0}] VSS [expr {$middle_y + 4.0}]] {
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch \
-    -offset [expr {$centre - $mesh_width / 2.0 - $core_y}] -number_of_straps 1 -nets $net
-}
-
 # SPINE M5
 # The spine's logic between the staging SRAM pairs sat 5 um from both M8 straps and midway
 # between VDD straps 5.4 um apart, so each gap of the spine gets one more VDD strap.
