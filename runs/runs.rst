@@ -17,6 +17,9 @@ R03a   cluster   sign-off           +49.7      0         +14.1     none real    
 R03b   cluster   sign-off           +24.0      0         +12.5     none real       0      5,317
 R04    pool      placement          -305.4     -16,199   -20.2     2,691 (0.6%)    n/a    3,947
 R05    pool      CI checks          n/a        n/a       n/a       n/a             n/a    n/a
+R06    pool      sign-off, no DRC   +30.5      0         +9.5      5,368 (2.0%)    n/a    5,923
+R07    pool      sign-off           -135.9     -1,783    +6.5      7,827 (M6/M7)   0      6,004
+R08    cluster   sign-off, passed   +24.0      0         +12.5     none real       0      5,317
 =====  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -26,3 +29,9 @@ are the scan inputs into the partitions and one engine path.
 R05 is the CI check of the top at commit 671eb06 and later: sign-off's lock,
 design, bench (14 items) and mutants checks all pass, and the partition's flow
 through placement with its gates took 11 minutes from a clean clone.
+
+R06 and R07 are the top's first sign-off runs. R07's setup miss is on the
+chain outputs, whose layout was built with a budget that the locked limits
+do not allow; its drop, slew, crossing and levels items are in its record.
+R08 is the partition's passing run, whose figures ``runs/signoff.csv``
+holds with R07's.

@@ -18,3 +18,23 @@ cluster,setup_slack_ns,0.023974
 cluster,synth_cells,28969
 cluster,timed_endpoints,28426
 cluster,wire_length_um,469239
+pool,bench_bitmap_port_pct,15.5
+pool,bench_busy_run_placed_pct,96.3
+pool,bench_held_bank_write_gap_cycles,65
+pool,bench_lookup_latency_max_cycles,8
+pool,bench_lookup_latency_min_cycles,8
+pool,bench_single_bank_placed_pct,68.5
+pool,bench_update_placed_pct,98.5
+pool,cell_area_um2,6004
+pool,core_area_um2,127373
+pool,die_area_um2,127373
+pool,excepted_endpoints,20
+pool,exceptions,3
+pool,hold_slack_ns,0.006467
+pool,lookup_latency_spread_cycles,0
+pool,period_ns,0.888
+pool,power_mw,336.01
+pool,setup_slack_ns,-0.135934
+pool,synth_cells,21033
+pool,timed_endpoints,39598
+pool,wire_length_um,1.12703e+06

@@ -24,38 +24,43 @@ slack is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +24.0 ps, hold +12.5 ps (FF) at sign-off; top: not yet routed to sign-off, -305 ps at placement | R03b, R04 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R03b, CI early runs |
-| Port delays | 355, 445, 485 ps | in the SDC; sign-off's early run on the top passes its sdc check | CI early run |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +24.0 ps, hold +12.5 ps (FF) at sign-off; top: setup +30.5 ps, hold +9.5 ps at sign-off (R06), placement +38.4 ps after repair | R08, R06 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R08, CI early runs |
+| Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on the partition and on the top's early run | R08, CI |
 | Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | bench |
 | Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | bench |
-| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 15.0 ps of the mean at SS; flat over the four copies not yet measured on a routed top | R03b |
-| SLVT share | at most 28% | partition 5.3%; top 8.5% at placement | R03b, R04 |
-| Partition starting utilization | 53% | 53.0% | R02c |
-| Static IR drop | 2.5% (1.25% per level) | partition 0.62% (4.3 mV); top not run | R03b |
+| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 14.9 ps of the mean at SS; flat over the four copies on the routed top: 20.6 ps from the mean, spread 35.8 ps (SS) | R08, R06 |
+| Partition starting utilization | 53% | 53.0% (56.2% after the tree and repairs) | R02c, R08 |
+| Static IR drop | 1.25% per level | partition 0.62%; top 3.87% on the grid of R07, about 1.74% estimated on the current grid | R08, R07 |
 | Plain channels | at most 12 um | 11.88 um | R04 |
-| Cells | about 126,000 | 132,800 synthesized (4 x 28,969 + 16,907); 36,345 placed per partition | R01, R03b |
+| Cells | about 126,000 | 136,900 synthesized (4 x 28,969 + 21,033); 36,345 placed per partition, 41,144 in the top | R01, R08, R06 |
 | SRAMs | 37 at 8 banks | 29 at BANKS = 6 | R01 |
+
+R08 is the partition's last whole sign-off run, which passed (`SIGNOFF PASS
+cluster`); its figures are in `runs/signoff.csv`.
 
 ## Status
 
-The design is **not signed off**. Its state at this commit:
+The design is **not signed off** at the top. Its state at this commit:
 
-- The full-size RTL of both levels (four partitions at `BANKS` = 6, 29 SRAMs)
-  passes all eleven runs of the self-checking testbench, including one run
-  for each serious plan-review finding and for the four cases of the second
-  review. The two protocol models run clean (`make model`).
-- The partition is routed to GDS with its hand-off views. In its last whole
-  sign-off run every check passed but `mutants` (22 of 30 caught, needs 26; a later mutants run with the full-bank bench run caught 28 of 30 and 20 of 20 control)
-  and `record`; `power` and `ir` passed in a separate run of the same
-  layout. It is not signed off until one whole run passes.
-- The top is placed, clock-tree built and routed by its flow, but has had no
-  sign-off run yet. Its placement missed 888 ps by 305 ps, on scan-input paths
-  into the partitions and an engine path that has since been pipelined.
-- At the top level the bench and its mutants pass in sign-off (the CI
-  checks), and the early constraint checks pass on both levels.
-- Every known miss is in the sign-off folder's pending list with its figure.
-  The project's own scripts run with `make signoff-scripts`.
+- The RTL is frozen at commit 5ee5177 with `BANKS` = 6 (29 SRAMs). Outline:
+  die 399.11 x 319.14 um, partitions 174.53 x 152.82 um, spine 50.06 um,
+  channels 11.88 um.
+- The full-size RTL of both levels passes all eleven runs of the
+  self-checking testbench, including one run for each serious plan-review
+  finding and for the four cases of the second review. The two protocol
+  models run clean (`make model`).
+- The partition is signed off: its whole sign-off run passes every check
+  (R08), and its hand-off views are written from that layout.
+- The top is routed with no router fault, and its whole sign-off run (R07)
+  failed on the static drop, four pins over the slew limit, the chain outputs'
+  setup in the func mode and an unlisted crossing from `scan_in`. The later
+  commits carry a fix for each; the drop still misses in the estimate. See
+  `signoff/pending`.
+- The project's flat scripts pass on the routed top of R06: setup +6.5 ps,
+  hold +9.5 ps, clock arrival within 40 ps of the mean. The partition budget
+  check missed on `scan_out[1]` of the north-east copy by 12.4 ps.
+- In CI the bench, its mutants and the early constraint checks pass.
 
 `BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
 126,000 cells (run R01); the pool therefore holds 29 SRAMs, not 37.
