@@ -37,10 +37,11 @@ early-pool: $(SYNTH_DIR)/pool/pool.v
 	$(SIGNOFF) run signoff/pool.toml --early $< --out $(BUILD_DIR)/signoff/pool.early
 
 # CI
-# What every landing runs: the testbench and its mutants through sign-off, the partition
-# through placement with its gates, the equivalence of its placed netlist with the RTL,
-# sign-off's early checks on both levels and the floorplan check.
-CI_CHECKS = lock,design,bench,mutants
+# What every landing runs: the testbench, its coverage (since the RTL freeze) and its
+# mutants through sign-off, the partition through placement with its gates, the
+# equivalence of its placed netlist with the RTL, sign-off's early checks on both levels
+# and the floorplan check.
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-layout
 ci: ci-bench ci-layout

@@ -7,10 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # GEOMETRY
 # The drop solver feeds each partition's current into the middle of its M5 supply pins, 23
 # a net at about 7.5 um, so the M8 pairs are centred on the partitions' middle rows, at a
-# thirtieth of the distance between those rows (5.49 um). A pair then also runs along the
-# middle of each channel. With pairs every 10.8 um, off the middle, sign-off read 26.6 mV
-# at the partitions on run R07, and the estimate gives 12.2 mV for this mesh. M9 pairs
-# every 10.8 um took another 1.5 mV off.
+# fifteenth of the distance between those rows (10.98 um), and the M9 pairs come every
+# 10.8 um. With pairs every 10.8 um, off the middle, and M9 every 21.6 um, sign-off read
+# 26.6 mV at the partitions on run R07, and the estimate gives 15.8 mV for this grid. Pairs
+# every 5.49 um gave 12.2 mV in the estimate, but the router then left over 200 faults.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -26,7 +26,7 @@ set mesh_width 1.0
 set mesh_spacing 1.0
 set north_centre [expr {double([$north_west yMin] + [$north_west yMax]) / 2.0 / $dbu}]
 set south_centre [expr {double([$south_west yMin] + [$south_west yMax]) / 2.0 / $dbu}]
-set m8_pitch [expr {($north_centre - $south_centre) / 30.0}]
+set m8_pitch [expr {($north_centre - $south_centre) / 15.0}]
 set m9_width 1.6
 set m9_spacing 1.6
 set m9_pitch 10.8
@@ -75,6 +75,11 @@ foreach {net centre} [list \
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $centre \
     -number_of_straps 1 -nets $net
 }
+# CHANNEL M8
+# The mesh pairs sit at the channel's edges, so one more pair runs along its middle.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $m8_pitch -offset [expr {$middle_y - $pair_height / 2.0 - $core_y}] -number_of_straps 1
+
 # SPINE M5
 # The spine's logic between the staging SRAM pairs sat 5 um from both M8 straps and midway
 # between VDD straps 5.4 um apart, so each gap of the spine gets one more VDD strap.

@@ -39,6 +39,19 @@ slack is an estimate.
 R08 is the partition's last whole sign-off run, which passed (`SIGNOFF PASS
 cluster`); its figures are in `runs/signoff.csv`.
 
+The project's own scripts (`make signoff-scripts`) measure what sign-off does
+not. Each is shown failing on a bad case in `tests/cases`.
+
+| Script | Limit | Measured | Run |
+|---|---|---|---|
+| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +6.5 ps (func SS), hold +9.5 ps (FF); shift setup +6.43 ns | R06 with R08 |
+| Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 20.6 ps, spread 35.8 ps (SS); 25.2 ps, 39.8 ps (FF) | R06 with R08 |
+| Partition port budgets, four placements | met | missed by 12.4 ps on `scan_out[1]` (MY); otherwise at least +2.0 ps setup, +21.9 ps hold | R06 with R08 |
+| Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops, 0 errors; top: not run on a routed top | R08 |
+| Four-state simulation after reset | no unknown control output | 0 unknown samples in 3,000 cycles | RTL |
+| SLVT share | at most 28% | 5.3% partition, 9.6% top, 6.2% together | R07, R08 |
+| Partition starting utilization, channels | 53%, at most 12 um | 52.98%, 11.88 um | R07, R08 |
+
 ## Status
 
 The design is **not signed off** at the top. Its state at this commit:
