@@ -8,14 +8,14 @@ constraints were trial ones, with the partition's port delays at 300 ps, so the
 slack figures of this run are estimates and only the cell counts decided
 anything.
 
-===================  ==========  =========  ================================
-Level                Cells       Flops      Note
-===================  ==========  =========  ================================
-cluster, BANKS = 8   34,233      7,735      6,144 of the flops are plane bits
-cluster, BANKS = 7   29,913      6,940
-cluster, BANKS = 6   26,681      6,145
-pool (cluster boxed) 18,450      7,699      update engine included
-===================  ==========  =========  ================================
+====================  ==========  =========  ================================
+Level                 Cells       Flops      Note
+====================  ==========  =========  ================================
+cluster, BANKS = 8    34,233      7,735      6,144 of the flops are plane bits
+cluster, BANKS = 7    29,913      6,940
+cluster, BANKS = 6    26,681      6,145
+pool (cluster boxed)  18,450      7,699      update engine included
+====================  ==========  =========  ================================
 
 A bank costs about 3,780 cells, of which about 2,900 are its valid planes (768
 flops, their next-state gates, the copy selects and the lookup and retire

@@ -23,9 +23,9 @@ the bank row, put soft blockages at the channel mouths and doubled the M5 strap
 pitch to 10.8 um. A design-wide 227 ps transition limit followed from a 1 ns
 slew at a bank's ``wd_in``, since the macro's tables end there.
 
-==========================================  ========  ==========  ===============
+===========================================  ========  ==========  ===============
 Run                                          WNS (ps)  Overflow    Die over 100%
-==========================================  ========  ==========  ===============
+===========================================  ========  ==========  ===============
 first placement                              -97.7     45,197      32%
 chains and reset budget                      -24.9     45,197      32%
 pins bit by bit                              +8.9      36,319      26.8%
@@ -34,7 +34,7 @@ channel blockages, strap pitch 10.8 um       -50.4     5,095       8.3%
 transition limit 227 ps                      +35.4     6,142       5.2%
 strip 8.64 um, placement repair              +58.5     1,452       3.5%
 6 banks, current RTL                         +106.1    71          1.4%
-==========================================  ========  ==========  ===============
+===========================================  ========  ==========  ===============
 
 The last row is the partition as committed (core 172.4 x 143.1 um at 53.0%,
 34,030 placed cells, SLVT 3.1%, hold +5.3 ps). Not checked at this stage: the
