@@ -530,6 +530,13 @@ Power
   and to the partition pins. M6 and M7 carry signals, and M6 stays free of
   straps over the west partitions for the header and configuration wires. The
   M9 straps are the block's supply pins.
+- The M8 pairs are centred on the partitions' middle rows, every 10.98 um,
+  with one more pair along each channel, and the M9 pairs come every
+  10.8 um. The drop analysis at the top feeds each partition's whole current
+  into the middle of its M5 pins, so the via stacks on that row carry the
+  largest drop. Every pair adds a stack on each partition pin of its net,
+  and the pads of those stacks take M6 and M7 tracks, so a denser mesh
+  costs routing.
 - A partition cell is fed through the top's mesh and then through the
   partition's own grid, and the two drops add. The 2.5% static IR limit is
   therefore split equally, 1.25% per level.
