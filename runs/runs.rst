@@ -20,6 +20,8 @@ R05    pool      CI checks          n/a        n/a       n/a       n/a          
 R06    pool      sign-off, no DRC   +30.5      0         +9.5      5,368 (2.0%)    n/a    5,923
 R07    pool      sign-off           -135.9     -1,783    +6.5      7,827 (M6/M7)   0      6,004
 R08    cluster   sign-off, passed   +24.0      0         +12.5     none real       0      5,317
+R09    pool      detailed route     n/a        n/a       n/a       n/a             225    n/a
+R10    pool      sign-off, open     +37.9      0         +12.1     8,944 (2.1%)    0      6,049
 =====  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -33,5 +35,6 @@ through placement with its gates took 11 minutes from a clean clone.
 R06 and R07 are the top's first sign-off runs. R07's setup miss is on the
 chain outputs, whose layout was built with a budget that the locked limits
 do not allow; its drop, slew, crossing and levels items are in its record.
-R08 is the partition's passing run, whose figures ``runs/signoff.csv``
-holds with R07's.
+R08 is the partition's passing run. R09 was stopped in detailed routing with
+about 225 router faults left. R10 is the top's last whole run, open only on
+the static drop; ``runs/signoff.csv`` holds its figures with R08's.

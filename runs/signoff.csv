@@ -25,16 +25,16 @@ pool,bench_lookup_latency_max_cycles,8
 pool,bench_lookup_latency_min_cycles,8
 pool,bench_single_bank_placed_pct,68.5
 pool,bench_update_placed_pct,98.5
-pool,cell_area_um2,6004
+pool,cell_area_um2,6048.6
 pool,core_area_um2,127373
 pool,die_area_um2,127373
 pool,excepted_endpoints,20
 pool,exceptions,3
-pool,hold_slack_ns,0.006467
+pool,hold_slack_ns,0.012053
 pool,lookup_latency_spread_cycles,0
 pool,period_ns,0.888
-pool,power_mw,336.01
-pool,setup_slack_ns,-0.135934
-pool,synth_cells,21033
+pool,power_mw,335.801
+pool,setup_slack_ns,0.037944
+pool,synth_cells,21035
 pool,timed_endpoints,39598
-pool,wire_length_um,1.12703e+06
+pool,wire_length_um,1.12403e+06
