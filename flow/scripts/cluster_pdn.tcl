@@ -8,13 +8,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps reach the die edge and are the partition's supply pins. Each one takes a
 # via stack to M2 in every row, which blocks M3 and M4 beside it, so they stand 10.8 um
 # apart to leave the horizontal tracks that the partition needs.
+# The straps are 0.216 um wide, so that the top's via stacks hold two columns of cuts on
+# them. On 0.12 um straps the top's drop reached 2.25%, half of it in those stacks and a
+# third along the straps (run R11). The deck bars widths that are even multiples of 48 nm.
+# The stacks down to M2 keep the three columns that 0.12 um straps gave them.
+set strap_width 0.216
+set strap_spacing 0.072
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3 \
-    -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch 10.8 \
+    -offset 0.3 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 
 # CHANNEL AND EDGE STRAPS
 # The regular straps can leave the rows of a pin channel, or those along the spine edge,
@@ -48,7 +54,7 @@ for {set index 1} {$index < [llength $edges]} {incr index} {
 lappend spans [list [expr {[lindex $edges end 1] + $halo}] $core_right]
 
 # A regular strap serves a span only if the whole pair stands over its rows.
-set pair 0.312
+set pair [expr {2 * $strap_width + $strap_spacing}]
 set regular {}
 for {set x [expr {$core_left + 0.3}]} {$x < $core_right - $pair} {set x [expr {$x + 10.8}]} {
     lappend regular $x
@@ -85,7 +91,7 @@ foreach span $spans {
         lappend added $x
     }
     foreach x $added {
-        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 \
+        add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch 10.8 \
             -offset [format %.3f [expr {$x - $core_left}]] -number_of_straps 1 -extend_to_boundary
     }
 }

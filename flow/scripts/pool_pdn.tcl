@@ -5,12 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GEOMETRY
-# The drop solver feeds each partition's current into the middle of its M5 supply pins, 23
-# a net at about 7.5 um, so the M8 pairs are centred on the partitions' middle rows, at a
-# fifteenth of the distance between those rows (10.98 um), and the M9 pairs come every
-# 10.8 um. With pairs every 10.8 um, off the middle, and M9 every 21.6 um, sign-off read
-# 26.6 mV at the partitions on run R07, and the estimate gives 15.8 mV for this grid. Pairs
-# every 5.49 um gave 12.2 mV in the estimate, but the router then left over 200 faults.
+# The M8 pairs are centred on the partitions' middle rows, at a fifteenth of the distance
+# between those rows (10.98 um), and the M9 pairs come every 10.8 um. The centring serves
+# only the drop analysis, which feeds most of a partition's current into the middle of its
+# M5 supply pins; the partition itself draws it along their whole length.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -121,16 +119,15 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $sta
 
 # SRAMS
 # Each SRAM gets M5 straps of its own across its M4 supply pins, joined to the M8 mesh
-# above it. Joined only by the core straps that happened to cross it, a staging SRAM
-# dropped 35 mV (5%) at sign-off, and with straps at a 2.16 um pitch 21 mV (3.1%). At
-# 1.08 um the straps leave about two thirds of the M5 tracks over the SRAMs to the wires
-# that cross the spine centre. The drop solver feeds an SRAM at the middle of each supply
-# pin, so the offset puts a strap pair on the macro's centre line.
+# above it. The core straps that happen to cross an SRAM are too few to feed it. At a 1.08 um
+# pitch the straps leave about two thirds of the M5 tracks over the SRAMs to the wires that
+# cross the spine centre, and the offset puts a pair on the macro's centre line, where the
+# drop analysis feeds it.
 # The staging SRAMs take 0.216 um straps, which hold four cuts on each M4 pin instead of
-# two and still leave more than half of the M5 tracks over the SRAM free. The bitmap keeps
-# 0.12 um straps, because it has two more pairs and wider ones would take half its tracks.
+# two. The bitmap keeps 0.12 um straps, because it has two more pairs and wider ones would
+# take half its tracks.
 # No halo above the staging SRAMs, so the core straps of the rows above reach down across
-# the VDD M8 strap just below the first row. With the halo they started 0.3 um above it and
+# the VDD M8 strap just below the first row. With the halo they stopped 0.3 um above it and
 # fed those rows from 10 um away.
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo [lreplace $halo 3 3 0]
