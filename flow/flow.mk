@@ -63,7 +63,7 @@ $(CLUSTER_RESULTS)/3_3_place_gp.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_S
 # Placement ends with the flow's timing repair after detailed placement, and its result
 # stands as the placed design. The slot lines and the write data reach every bank across
 # the partition, and the placer alone leaves such nets unbuffered.
-$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_3_place_gp.odb
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/dont_use.tcl
 	$(CLUSTER_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $@
 

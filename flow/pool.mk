@@ -46,7 +46,7 @@ $(POOL_RESULTS)/2_floorplan.odb: $(POOL_RESULTS)/1_synth.odb \
 $(POOL_RESULTS)/3_3_place_gp.odb: $(POOL_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/pool_scan_stitch.tcl
 	$(POOL_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(POOL_RESULTS)/3_place.odb: $(POOL_RESULTS)/3_3_place_gp.odb
+$(POOL_RESULTS)/3_place.odb: $(POOL_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/dont_use.tcl
 	$(POOL_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 	cp $(POOL_RESULTS)/3_6_place_repair_timing.odb $@
 

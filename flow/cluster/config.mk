@@ -35,6 +35,7 @@ export PDN_TCL = $(DESIGN_DIR)/../scripts/cluster_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../scripts/dont_use.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -60,6 +60,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/pool_scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../scripts/dont_use.tcl
 
 # CLOCK TREE
 # The hooks lay the trunk from the west mouth to the point of divergence at the die

@@ -21,5 +21,6 @@ foreach region [$block getRegions] {
 # repair on extracted wires took that layout from five pins over to one, with no router
 # fault, and the final database is written after it.
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYOUT_SETTINGS)
 repair_extracted_wires
