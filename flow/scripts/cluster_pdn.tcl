@@ -8,9 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps reach the die edge and are the partition's supply pins. Each one takes a
 # via stack to M2 in every row, which blocks M3 and M4 beside it, so they stand 10.8 um
 # apart to leave the horizontal tracks that the partition needs.
-# The straps are 0.216 um wide, so that the top's via stacks hold two columns of cuts on
-# them. On 0.12 um straps the top's drop reached 2.25%, half of it in those stacks and a
-# third along the straps (run R11). The deck bars widths that are even multiples of 48 nm.
+# The straps are 0.216 um wide, the next width in M5's width table after 0.12 um, so that
+# the top's via stacks hold two columns of cuts on them. On 0.12 um straps the top's drop
+# reached 2.25%, half of it in those stacks and a third along the straps (run R11).
 # The stacks down to M2 keep the three columns that 0.12 um straps gave them.
 set strap_width 0.216
 set strap_spacing 0.072
