@@ -65,11 +65,13 @@ ci-layout:
 signoff: signoff-cluster signoff-pool
 	$(MAKE) -k signoff-scripts
 
+SIGNOFF_JOBS ?= 12
+
 signoff-cluster: cluster-gds cluster-views
-	$(SIGNOFF) run signoff/cluster.toml -j 4
+	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS)
 
 signoff-pool: pool-gds pool-views signoff-cluster
-	$(SIGNOFF) run signoff/pool.toml -j 4
+	$(SIGNOFF) run signoff/pool.toml -j $(SIGNOFF_JOBS)
 
 # HAND-OFF
 .PHONY: handoff
