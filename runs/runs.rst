@@ -6,23 +6,26 @@ SS and the worst hold slack at FF, in ps; overflow is from global route (a
 trial route where the stage was placement). Area is the standard-cell area.
 Each record is in this folder under the run's name.
 
-=====  ========  =================  =========  ========  ========  ==============  =====  ===========
-Run    Level     Stage reached      WNS        TNS       Hold      Overflow        DRC    Area (um2)
-=====  ========  =================  =========  ========  ========  ==============  =====  ===========
-R01    both      synthesis          n/a        n/a       n/a       n/a             n/a    n/a
-R02a   cluster   placement, 8 bk    -97.7      -335      n/a       45,197 (32%)    n/a    n/a
-R02b   cluster   placement, 8 bk    +58.5      0         n/a       1,452 (3.5%)    n/a    n/a
-R02c   cluster   placement, 6 bk    +106.1     0         +5.3      71 (1.4%)       n/a    4,642
-R03a   cluster   sign-off           +49.7      0         +14.1     none real       0      n/a
-R03b   cluster   sign-off           +24.0      0         +12.5     none real       0      5,317
-R04    pool      placement          -305.4     -16,199   -20.2     2,691 (0.6%)    n/a    3,947
-R05    pool      CI checks          n/a        n/a       n/a       n/a             n/a    n/a
-R06    pool      sign-off, no DRC   +30.5      0         +9.5      5,368 (2.0%)    n/a    5,923
-R07    pool      sign-off           -135.9     -1,783    +6.5      7,827 (M6/M7)   0      6,004
-R08    cluster   sign-off, passed   +24.0      0         +12.5     none real       0      5,317
-R09    pool      detailed route     n/a        n/a       n/a       n/a             225    n/a
-R10    pool      sign-off, open     +37.9      0         +12.1     8,944 (2.1%)    0      6,049
-=====  ========  =================  =========  ========  ========  ==============  =====  ===========
+=====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
+Run    Commit   Level     Stage reached      WNS        TNS       Hold      Overflow        DRC    Area (um2)
+=====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
+R01    9e95956  both      synthesis          n/a        n/a       n/a       n/a             n/a    n/a
+R02a   027a3a9  cluster   placement, 8 bk    -97.7      -335      n/a       45,197 (32%)    n/a    n/a
+R02b   027a3a9  cluster   placement, 8 bk    +58.5      0         n/a       1,452 (3.5%)    n/a    n/a
+R02c   027a3a9  cluster   placement, 6 bk    +106.1     0         +5.3      71 (1.4%)       n/a    4,642
+R03a   027a3a9  cluster   sign-off           +49.7      0         +14.1     none real       0      n/a
+R03b   027a3a9  cluster   sign-off           +24.0      0         +12.5     none real       0      5,317
+R04    a9f8290  pool      placement          -305.4     -16,199   -20.2     2,691 (0.6%)    n/a    3,947
+R05    671eb06  pool      CI checks          n/a        n/a       n/a       n/a             n/a    n/a
+R06    5ee5177  pool      sign-off, no DRC   +30.5      0         +9.5      5,368 (2.0%)    n/a    5,923
+R07    5218da9  pool      sign-off           -135.9     -1,783    +6.5      7,827 (M6/M7)   0      6,004
+R08    576208d  cluster   sign-off, passed   +24.0      0         +12.5     none real       0      5,317
+R09    1de7506  pool      detailed route     n/a        n/a       n/a       n/a             225    n/a
+R10    3965dba  pool      sign-off, open     +37.9      0         +12.1     8,944 (2.1%)    0      6,049
+=====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
+
+R05, R06 and R07 give the commit that their notes name as the one built, and
+every other row gives the commit that recorded the run.
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
 was timed with the partition's views from R03 and ideal clocks; its worst paths
