@@ -523,26 +523,29 @@ Power
 -----
 
 - Each partition has M1 and M2 rails and M5 straps over its cells and banks.
-  The M5 straps are the partition's supply pins. Their pitch must leave M5
-  tracks for the signals that cross the banks.
+  The M5 straps, 0.216 um wide, are the partition's supply pins. Their pitch
+  must leave M5 tracks for the signals that cross the banks.
 - The top has M1 and M2 rails and M5 straps in the spine and channels, and an
   M8/M9 mesh over the whole die. Via stacks join the mesh to the spine straps
   and to the partition pins. M6 and M7 carry signals, and M6 stays free of
   straps over the west partitions for the header and configuration wires. The
   M9 straps are the block's supply pins.
-- The M8 pairs are centred on the partitions' middle rows, every 10.98 um,
-  with one more pair along each channel, and the M9 pairs come every
-  10.8 um. The drop analysis at the top feeds each partition's whole current
-  into the middle of its M5 pins, so the via stacks on that row carry the
-  largest drop. Every pair adds a stack on each partition pin of its net,
-  and the pads of those stacks take M6 and M7 tracks, so a denser mesh
-  costs routing.
+- The M8 pairs come every 10.98 um, with one more pair along each channel,
+  and the M9 pairs every 10.8 um. A denser mesh costs routing, because every
+  pair adds a stack on each partition pin of its net and the pads of those
+  stacks take M6 and M7 tracks.
+- A partition's pins are wide enough for two columns of cuts in each stack.
+  The drop analysis at the top draws each partition's current at the ends and
+  the middle of its pins, so the stacks next to the middle row carry most of
+  it. The M8 pairs are centred on the partitions' middle rows for that reason
+  alone, since the partition itself draws its current along its straps.
 - A partition cell is fed through the top's mesh and then through the
-  partition's own grid, and the two drops add. The 2.5% static IR limit is
-  therefore split equally, 1.25% per level.
-- For the analysis each bank draws 6 mW and each top macro 4 mW, which gives
-  48 mW of macro power per partition at 8 banks and 20 mW in the top. These
-  are assumed values, not results.
+  partition's own grid, and the two drops add. The 2.5% static IR limit per
+  rail is split as 0.75% inside each partition (5.25 mV at 0.7 V) and 1.75% in
+  the top (12.25 mV), 2.5% (17.5 mV) in all on each of VDD and VSS.
+- For the analysis each bank draws 6 mW and each top macro 4 mW. These are
+  assumed values, not results. The macros draw 89% of a partition's power
+  in R08.
 
 Cell budget
 -----------
