@@ -67,7 +67,7 @@ $(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_2_route.odb
 # FINAL DATABASE
 # The final report writes 6_final.odb, .def, .v and .spef. The GDS takes in the
 # partition's own.
-$(POOL_RESULTS)/6_final.def: $(POOL_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/pool_final.tcl
+$(POOL_RESULTS)/6_final.def: $(POOL_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/pool_final.tcl constraints/cluster_func.sdc
 	$(POOL_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(POOL_RESULTS)/6_final.gds: $(POOL_RESULTS)/6_final.def $(POOL_PARTITION_GDS)

@@ -22,5 +22,123 @@ foreach region [$block getRegions] {
 # fault, and the final database is written after it.
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# PARTITION PORT BUDGETS
+# The top is timed through the partitions' views, which hold each port path's own delay
+# inside, so a pin can meet timing here and still take more than its budget outside the
+# partition (R11: 7.2 ps more on wr_data[86] of the R0 copy). Each pin whose budget margin
+# is under 10 ps gets a maximum delay for the repair, with a slack of that margin less
+# 10 ps, and loses it after the repair.
+set budget_interp [interp create -safe]
+$budget_interp eval {
+  set ::budgets {}
+  proc get_ports {patterns} { return $patterns }
+  proc port_delay {side args} {
+    set value [lindex $args end-1]
+    set bound [lsearch -inline -regexp $args {^-(max|min)$}]
+    foreach name [lindex $args end] {
+      lappend ::budgets [list $side $bound $value $name]
+    }
+  }
+  proc set_input_delay {args} { port_delay input {*}$args }
+  proc set_output_delay {args} { port_delay output {*}$args }
+  proc set_clock_uncertainty {args} {
+    if {[lindex $args 0] eq "-setup"} {
+      set ::setup_uncertainty [lindex $args 1]
+    }
+  }
+  proc unknown {args} { return "" }
+}
+set stream [open [file join [file dirname [info script]] ../../constraints/cluster_func.sdc]]
+$budget_interp eval [read $stream]
+close $stream
+set budgets [$budget_interp eval { set ::budgets }]
+set uncertainty [$budget_interp eval { set ::setup_uncertainty }]
+interp delete $budget_interp
+
+proc pin_budget {budgets direction pin} {
+  foreach entry $budgets {
+    lassign $entry side bound value pattern
+    if {$side eq $direction && $bound eq "-max" && [string match $pattern $pin]} {
+      return $value
+    }
+  }
+  return ""
+}
+
+proc pin_slack {pin} {
+  tcl::mathfunc::min [get_property $pin slack_max_rise] [get_property $pin slack_max_fall]
+}
+
+# Early and late clock arrival at a pin, and the view's shortest and longest tree inside.
+proc arrival_range {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  list $early $late
+}
+
+proc view_tree {library slew kind} {
+  set stream [open $library]
+  set text [read $stream]
+  close $stream
+  set at [string first "timing_type : ${kind}_clock_tree_path;" $text [string first {pin("clk")} $text]]
+  regexp -start $at {cell_rise\((\w+)\)[^v]*values\("([^"]*)"\)} $text -> template values
+  regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index
+  set index [split $index ,]
+  set values [split $values ,]
+  set step 0
+  while {$step < [llength $index] - 2 && $slew > [lindex $index [expr {$step + 1}]]} {
+    incr step
+  }
+  set low [lindex $index $step]
+  set share [expr {($slew - $low) / ([lindex $index [expr {$step + 1}]] - $low)}]
+  set first [lindex $values $step]
+  expr {$first + $share * ([lindex $values [expr {$step + 1}]] - $first)}
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_budgets.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_budgets.spef
+}
+set period [get_property [get_clocks clk] period]
+set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */cluster_slow.lib]
+set budget_pins {}
+foreach instance [get_cells u_cluster*] {
+  set name [get_full_name $instance]
+  set clock_pin [get_pins $name/clk]
+  set slew [get_property $clock_pin slew_max]
+  lassign [arrival_range $clock_pin slow] early late
+  set early_mean [expr {$early + [view_tree $library $slew min]}]
+  set late_mean [expr {$late + [view_tree $library $slew max]}]
+  foreach pin [get_pins $name/*] {
+    set direction [get_property $pin direction]
+    set port [get_property $pin lib_pin_name]
+    set budget [pin_budget $budgets $direction $port]
+    if {$budget eq "" || [string match scan_en $port] || [string match scan_in* $port]} continue
+    set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    if {$direction eq "input"} {
+      set margin [expr {$budget - ($arrival - $late_mean)}]
+      set side -to
+    } else {
+      set required [expr {$arrival + [pin_slack $pin]}]
+      set margin [expr {$budget - ($early_mean + $period - $uncertainty - $required)}]
+      set side -through
+    }
+    if {$margin >= 10.0} continue
+    set_max_delay 0 $side $pin
+    set_max_delay [expr {$margin - 10.0 - [pin_slack $pin]}] $side $pin
+    lappend budget_pins [list $side $pin]
+    puts [format "port budget: %s margin %.1f ps, slack for the repair %.1f ps" [get_full_name $pin] $margin [pin_slack $pin]]
+  }
+}
+
 source $::env(LAYOUT_SETTINGS)
 repair_extracted_wires
+foreach entry $budget_pins {
+  lassign $entry side pin
+  puts [format "port budget: %s after the repair, slack %.1f ps" [get_full_name $pin] [pin_slack $pin]]
+  unset_path_exceptions $side $pin
+}
