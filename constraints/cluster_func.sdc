@@ -67,8 +67,10 @@ set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # A chain end comes from the top's scan pins, which have 485 ps outside the pool, and
-# touches only the first or last scan flop, which the stitch puts next to the pin.
+# touches only the first or last scan flop, which the stitch puts next to the pin. A chain
+# output of an east copy runs about 230 um to the top's scan pins at the west mouth, which
+# took 603 ps outside in R11, so the outputs leave the partition 211 ps for its last flop.
 set_input_delay {*}$outside -max 600 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
