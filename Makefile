@@ -74,5 +74,11 @@ signoff-pool: pool-gds pool-views signoff-cluster
 	$(SIGNOFF) run signoff/pool.toml -j $(SIGNOFF_JOBS)
 
 # HAND-OFF
-.PHONY: handoff
+# The views of both levels, and a read-back of each view by the tool that takes it in. The
+# read-back builds nothing.
+.PHONY: handoff handoff-check
 handoff: cluster-views pool-views
+
+include mk/handoff.mk
+
+handoff-check: handoff-check-cluster handoff-check-pool

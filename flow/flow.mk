@@ -125,11 +125,22 @@ $(CLUSTER_HANDOFF)/cluster.lef: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/c
 $(CLUSTER_HANDOFF)/cluster.gds: $(CLUSTER_RESULTS)/6_final.gds
 	cp $< $@
 
-$(CLUSTER_HANDOFF)/cluster.sdc: constraints/cluster_func.sdc
+# The session of the abstract also writes the netlist, and the session of each timing view
+# the SPEF of its corner.
+$(CLUSTER_HANDOFF)/cluster.v: | $(CLUSTER_HANDOFF)/cluster.lef
+	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
+
+$(CLUSTER_HANDOFF)/cluster_%.spef: | $(CLUSTER_HANDOFF)/cluster_%.lib
+	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
+
+# One SDC a mode, named like the constraints
+$(CLUSTER_HANDOFF)/cluster_%.sdc: constraints/cluster_%.sdc
+	mkdir -p $(@D)
 	cp $< $@
 
 CLUSTER_VIEWS = $(addprefix $(CLUSTER_HANDOFF)/,cluster.lef cluster_slow.lib cluster_fast.lib \
-	cluster_typical.lib cluster.gds cluster.sdc)
+	cluster_typical.lib cluster.gds cluster.v cluster_slow.spef cluster_fast.spef cluster_typical.spef \
+	cluster_func.sdc cluster_shift.sdc)
 
 # The placed layout as DEF, for sign-off's early run and the pictures, and its timing at
 # both corners.

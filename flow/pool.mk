@@ -111,11 +111,18 @@ $(POOL_HANDOFF)/pool.lef: $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)/pool_abstr
 $(POOL_HANDOFF)/pool.gds: $(POOL_RESULTS)/6_final.gds
 	cp $< $@
 
-$(POOL_HANDOFF)/pool.sdc: constraints/pool_func.sdc
+$(POOL_HANDOFF)/pool.v: | $(POOL_HANDOFF)/pool.lef
+	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
+
+$(POOL_HANDOFF)/pool_%.spef: | $(POOL_HANDOFF)/pool_%.lib
+	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
+
+$(POOL_HANDOFF)/pool_%.sdc: constraints/pool_%.sdc
+	mkdir -p $(@D)
 	cp $< $@
 
 POOL_VIEWS = $(addprefix $(POOL_HANDOFF)/,pool.lef pool_slow.lib pool_fast.lib pool_typical.lib \
-	pool.gds pool.sdc)
+	pool.gds pool.v pool_slow.spef pool_fast.spef pool_typical.spef pool_func.sdc pool_shift.sdc)
 
 # PICTURES
 # The placed layout as DEF, its timing and congestion, and a picture; the final layout
