@@ -65,13 +65,16 @@ ci-layout:
 signoff: signoff-cluster signoff-pool
 	$(MAKE) -k signoff-scripts
 
+# SIGNOFF_FLAGS=--record makes such a run write its figures to runs/signoff.csv, where
+# later runs compare theirs.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
 signoff-cluster: cluster-gds cluster-views
-	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-pool: pool-gds pool-views signoff-cluster
-	$(SIGNOFF) run signoff/pool.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pool.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF
 # The views of both levels, and a read-back of each view by the tool that takes it in. The
