@@ -1,5 +1,5 @@
-R11: where the top's static drop comes from
-===========================================
+R11: where the top's static drop comes from, and the wider straps
+=================================================================
 
 R10 left the top open on its static drop alone: 2.25% on VDD (15.7 mV) and
 2.17% on VSS (15.2 mV), against the top's share of 1.75% (12.25 mV). This
@@ -115,9 +115,50 @@ The top's M8 pairs are centred on the partitions' middle rows, where the solver
 draws most of a partition's current. A real partition draws it along the whole
 strap, so that centring serves the analysis only. The grid script says so.
 
+Layout with the wider straps
+----------------------------
+
+Both levels were laid out again from commit 535d84f, with the wider straps and
+the don't-use list kept in the repair after placement. Sign-off was run on
+the checks that give the recorded figures, with ``--record``, and separately
+on DRC and LVS.
+
+==============================  ==================  ==================
+Item                            Partition           Top
+==============================  ==================  ==================
+Setup, SS (ps)                  +25.1               +9.8
+Hold, FF (ps)                   +13.9               +2.7
+Static drop, VDD / VSS          0.53% / 0.39%       see below
+DRC, LVS                        pass, pass          LVS pass
+Router faults                   0                   0
+``HB1xp67`` cells               0                   not counted
+==============================  ==================  ==================
+
+The top's record run found no whole run of the partition on its GDS, so it
+drew the partitions' power as zero. Its drop of 1.03% (VDD) and 1.09% (VSS)
+is therefore the top's own cells alone, and its power figure (86.0 mW) leaves
+the partitions out. Those figures do not stand for the top. With the
+partitions' 62.6 mW each, the estimate gives 7.67 and 7.82 mV; the closure run
+measures it.
+
+The project's scripts on this layout passed but for the port budgets: three
+partition pins took more than their budget outside (wr_data[86] and
+wr_data[65] of the R0 copy by 7.2 and 1.8 ps, scan_out[1] of the R180 copy by
+3.0 ps). The top had timed them through the partitions' views and met them.
+Two changes followed. The top's final stage now gives each pin under 10 ps
+of budget margin a maximum delay for its repair on extracted wires (commit
+db20a66), and the partition's chain outputs get 650 ps outside instead of 600
+(commit 005fa5c), since a chain end of an east copy runs about 230 um to the
+top's scan pins at the west mouth. On this layout, with the repair's final
+stage run again and the new budget, the port budgets passed: least setup
+margin +15.3 ps (R0), +31.8 (MY), +17.5 (MX), +8.4 (R180), and flat setup
++10.2 ps, hold +12.9 ps. The partition was not laid out again for that check.
+
 Not done
 --------
 
 - The split was made for the worst node of each net only.
 - The dense-mesh and track-plan candidates were not tried again, since the
   estimate met the share with the wider straps alone.
+- The top's DRC was started on this layout and stopped unfinished, to leave the
+  cores to the closure run.

@@ -22,9 +22,11 @@ R07    5218da9  pool      sign-off           -135.9     -1,783    +6.5      7,82
 R08    576208d  cluster   sign-off, passed   +24.0      0         +12.5     none real       0      5,317
 R09    1de7506  pool      detailed route     n/a        n/a       n/a       n/a             225    n/a
 R10    3965dba  pool      sign-off, open     +37.9      0         +12.1     8,944 (2.1%)    0      6,049
+R11    535d84f  cluster   sign-off, figures  +25.1      0         +13.9     n/a             0      5,439
+R11    535d84f  pool      sign-off, figures  +9.8       0         +2.7      11,783          n/a    6,158
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
-R05, R06 and R07 give the commit that their notes name as the one built, and
+R05, R06, R07 and R11 give the commit that was built, and
 every other row gives the commit that recorded the run.
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -39,5 +41,8 @@ R06 and R07 are the top's first sign-off runs. R07's setup miss is on the
 chain outputs, whose layout was built with a budget that the locked limits
 do not allow; its drop, slew, crossing and levels items are in its record.
 R08 is the partition's passing run. R09 was stopped in detailed routing with
-about 225 router faults left. R10 is the top's last whole run, open only on
-the static drop; ``runs/signoff.csv`` holds its figures with R08's.
+about 225 router faults left. R10 is the top's last whole run before the
+partition's supply straps were widened, open only on the static drop. R11
+splits that drop and lays out both levels with the wider straps; its sign-off
+runs covered the checks that give the recorded figures, with DRC and LVS on
+the partition, and its top figures leave out the partitions' power.
