@@ -7,17 +7,21 @@ one lookup each per cycle at a fixed latency of eight cycles, takes table
 writes on a configuration stream and publishes them by epoch. It also carries a
 neighbouring block's 512-bit header bus across with two register stages.
 
-The pool is handed over as one hard macro, ``pool``, which contains four
-copies of the hardened ``cluster`` partition. It runs at 1.125 GHz (888 ps) in
-ASAP7. The port list and the behaviour at the ports are in *Sabal-TUE
-interface*, and the design in *Sabal-TUE specification*.
+The pool is handed over as one hard macro, ``pool``, built in ASAP7 for
+1.125 GHz (888 ps). It contains four copies of the hardened ``cluster``
+partition around a central spine: ``u_cluster0`` in R0 (north-west),
+``u_cluster1`` in MY (north-east), ``u_cluster2`` in MX (south-west) and
+``u_cluster3`` in R180 (south-east). The port list and the behaviour at the
+ports are in *Sabal-TUE interface*, and the design in *Sabal-TUE
+specification*. Every measured figure below names the run that made it, as
+listed in *Runs*.
 
 Instantiation
 -------------
 
-``pool`` takes no parameters. ``BANKS`` is fixed in ``pool_pkg`` when the
-macro is built (6), so every pool on the chip is
-the same macro.
+``pool`` takes no parameters. ``BANKS`` is 6 in ``pool_pkg`` and was frozen
+with the RTL, so every pool on the chip is the same macro, with 24 banks and
+6,144 entries.
 
 .. code-block:: systemverilog
 
@@ -46,6 +50,153 @@ the same macro.
      .scan_out          (pool_scan_out)
    );
 
+Outline and pins
+----------------
+
+The macro is a rectangle of 399.11 x 319.14 um (R11). The partitions are
+174.53 x 152.82 um each, with a 50.06 um spine between west and east and an
+11.88 um channel between north and south. The pool routes signals on M1 to M7,
+and M8 and M9 carry its power.
+
+=========================================  =====  ====
+Ports                                      Edge   Pins
+=========================================  =====  ====
+``proc0_req`` to ``proc3_req``, ``_rsp``   north  588
+``proc4_req`` to ``proc7_req``, ``_rsp``   south  588
+``hdr_in``                                 west   512
+``hdr_out``                                east   512
+``cfg_in_*``, ``cfg_cpl_*``                west   324
+``epoch_*``                                west   11
+``clk``, ``rst_n``                         west   2
+``scan_*``                                 west   41
+=========================================  =====  ====
+
+The processor pins sit at the middle of the north and south edges, at the ends
+of the spine. The header pins spread along the west and east edges. The other
+west pins gather around the mouth of the west channel and spill onto M6 over
+the west partitions.
+
+Port timing
+-----------
+
+Budgets are the external delays outside the pool, counted from the mean clock
+arrival at its interface registers. Every minimum is 0. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs see 5 fF. Both modes use 27 ps of setup and
+8 ps of hold uncertainty with 5% OCV.
+
+=========================================  ==================  ==========
+Ports                                      ``func`` (888 ps)   ``shift``
+=========================================  ==================  ==========
+``proc*_req``, ``proc*_rsp``               355 ps              3 ns
+``hdr_in``, ``hdr_out``                    445 ps              3 ns
+``cfg_in_*``, ``cfg_cpl_*``                485 ps              3 ns
+``epoch_*``                                485 ps              3 ns
+``rst_n``                                  485 ps              3 ns
+``scan_in``                                485 ps, hold only   3 ns
+``scan_out``                               485 ps              3 ns
+``scan_en``                                held at 0           held at 1
+=========================================  ==================  ==========
+
+The ``shift`` mode runs ``clk`` at 10 ns. In the ``func`` mode the setup paths
+from ``scan_in`` are false, because no register or output depends on
+``scan_in`` while ``scan_en`` is 0. Their hold stays timed.
+
+Sign-off times no path from ``scan_en``, since it is constant in each mode.
+The layout gives it 11 cycles of ``clk`` from the pin, so the chip must change
+it at least one shift cycle (10 ns) ahead of the first edge that depends on
+it. Launching a capture on the last shift edge at 888 ps is not supported.
+
+Clock
+-----
+
+- ``clk`` must be the clock of the switch processors, at the same frequency
+  and synchronous to them. The pool has no divided clock, and every crossing
+  with the switch is synchronous, with no de-skew flops.
+- The clock pin is on the west edge at the mouth of the west channel. A trunk
+  along the channel reaches the single point of divergence at the die centre,
+  and every branch starts there: the four partition clock pins, the spine
+  registers and the registers in the west and east channels.
+- In R11 the clock reached the registers 455 to 559 ps after the pin at SS
+  and 277 to 358 ps at FF, with OCV, measured flat over both levels. The
+  Liberty views carry this insertion delay as clock tree path arcs on ``clk``.
+  The chip balances its own tree to the pin against those arcs, so that the
+  switch's registers meet the pool's interface registers at the same mean
+  arrival, from which every budget counts.
+- Sign-off holds the port registers of each level within 44 ps of that
+  level's mean arrival. R11 measured 18.5 ps in the top and 10.6 ps in the
+  partition at SS.
+
+Reset
+-----
+
+- ``rst_n`` is synchronous and active low, with the 485 ps budget above. The
+  pool has no reset synchronizer, so ``rst_n`` must already be synchronous to
+  ``clk``. It must stay low for at least 4 cycles.
+- The pool registers ``rst_n`` once in the west channel, and each partition
+  gets its reset from its own flop.
+- While ``rst_n`` is low no port takes a transfer, and ``hdr_out`` keeps
+  following ``hdr_in``. After it rises, lookups are answered from the first
+  edge, and ``cfg_in_ready`` stays low for at most 300 cycles while the
+  free-slot bitmap is cleared. The timing is given in *Sabal-TUE interface*,
+  section Reset.
+
+Scan
+----
+
+=============  ===  =====  ===========================================
+Port           Dir  Width  Use
+=============  ===  =====  ===========================================
+``scan_en``    in   1      Shift enable, 0 in functional mode
+``scan_in``    in   20     One bit per chain
+``scan_out``   out  20     One bit per chain
+=============  ===  =====  ===========================================
+
+Every flop is on a chain, and the clock gates are held open while ``scan_en``
+is 1. Partition ``c`` (``u_cluster0`` to ``u_cluster3``) holds chains ``4c``
+to ``4c+3``, and the top holds chains 16 to 19. The chains are stitched by
+location after placement. The lengths below are those of the routed netlists
+of R11, 32,947 flops in all.
+
+====================  =============  =====  ======================
+Chains                Level          Flops  Data at ``scan_out``
+====================  =============  =====  ======================
+``4c`` to ``4c+2``    partition      1,538  as shifted in
+``4c+3``              partition      1,531  inverted
+16 to 18              top            2,092  as shifted in
+19                    top            2,091  inverted
+====================  =============  =====  ======================
+
+The longest chain sets the load of one pattern at 2,092 shift cycles, or
+20.9 us at 100 MHz.
+
+Power pins and static drop
+--------------------------
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the pool's M8/M9
+mesh, in pairs every 10.8 um across the die. The chip connects its grid to
+them from above. The partitions' own supply pins are 0.216 um M5 straps inside
+the macro, joined to the mesh by via stacks.
+
+The static IR limit of 2.5% per rail (17.5 mV at 0.7 V) covers the drop from
+the M9 pins to the cells. A partition cell sees the top's drop and its own
+partition's drop in series, so the limit is shared out as 0.75% inside each
+partition and 1.75% in the top. The chip's own drop down to the M9 pins is not
+part of it. The analysis assumes 6 mW for each bank macro and 4 mW for each
+top macro, 164 mW of macro power in all.
+
+=========  ======  ================  ================
+Level      Share   VDD (R11)         VSS (R11)
+=========  ======  ================  ================
+Partition  0.75%   0.53% (3.71 mV)   0.39% (2.71 mV)
+Top        1.75%   1.03% (7.22 mV)   1.09% (7.66 mV)
+=========  ======  ================  ================
+
+Note that the top's figures of R11 leave out the partitions' current. That
+analysis drew the partitions' power as zero (86.0 mW for the whole pool,
+against 335.8 mW in R10), and its worst points lie among the top's own
+cells. With each partition drawing 62.6 mW, the estimate of R11 puts the top's
+drop at 7.67 mV (1.10%) on VDD and 7.82 mV (1.12%) on VSS.
+
 Obligations on the switch
 -------------------------
 
@@ -68,10 +219,9 @@ interface*, section Parameters, and the testbench drives each at its limit.
      - Send every packet's end strobe at most R cycles after its start strobe.
    * - I
      - 64 cycles
-     - Keep no bank busy for more than I consecutive cycles. Writes then make
-       progress.
+     - Keep no bank busy for more than I consecutive cycles.
    * - B
-     - 8 cycles
+     - 4 cycles
      - Keep busy runs of a bank to at most B cycles wherever the 95% update
        rate is needed.
    * - One lookup per bank
@@ -92,95 +242,100 @@ interface*, section Parameters, and the testbench drives each at its limit.
      - Commit at most once every 1,024 writes, and let any four consecutive
        writes name four banks, where the 95% rate is needed.
 
-Clock and reset
----------------
+The figures below hold only while the switch keeps these rules. The measured
+ones come from the testbench's runs in R10.
 
-- ``clk`` must be the clock of the switch processors, at the same frequency
-  and synchronous to them. The pool has no divided clock, and every crossing
-  with the switch is synchronous.
-- The clock pin is on the west edge at the mouth of the west channel. The
-  pool's tree diverges from one point at the die centre, and its insertion
-  delay is part of the Liberty views. The chip balances its tree to the pin
-  against that insertion delay.
-- ``rst_n`` is synchronous and active low, with the 485 ps budget of the west
-  interface. The pool has no reset synchronizer, so ``rst_n`` must already be
-  synchronous to ``clk``.
-- While ``rst_n`` is low no port takes a transfer, and ``hdr_out`` keeps
-  following ``hdr_in``. After it rises ``cfg_in_ready`` stays low while the
-  free-slot bitmap is cleared. The timing is given in *Sabal-TUE interface*,
-  section Reset.
+====================================  ====================  ==================================
+Figure                                Rules it rests on     Measured (R10)
+====================================  ====================  ==================================
+Lookups see their own epoch's table   S, R                  every bench run passes
+At least 95% of cycles place a write  B, update traffic     98.5% on the workload, 96.3% at
+                                                            busy runs of 4 cycles
+Oldest write placed in I + 1 cycles   I, completions taken  65 cycles
+====================================  ====================  ==================================
 
-Scan
-----
+An old epoch is declared drained at most R + S + 3 = 275 cycles after the
+commit, so a packet that breaks S or R can find its epoch retired and miss.
+Outside the update traffic rule the rate falls. With every write naming one
+bank, 68.5% of cycles placed a write (R10).
 
-=============  ===  =====  ===========================================
-Port           Dir  Width  Use
-=============  ===  =====  ===========================================
-``scan_en``    in   1      Shift enable, 0 in functional mode
-``scan_in``    in   20     One bit per chain
-``scan_out``   out  20     One bit per chain
-=============  ===  =====  ===========================================
+Partition port budgets
+----------------------
 
-Chains 0 to 15 run through the partitions and 16 to 19 through the top, as
-*Sabal-TUE interface*, section Top ports, lists them. Every flop is on a
-chain, and the clock gates are held open while ``scan_en`` is 1. Shift runs at
-100 MHz with 3 ns input and output budgets on every port. The chains are stitched by
-location after placement, so their lengths are known only from the routed
-netlist.
+The partition is also delivered as a view of its own, with port budgets that
+hold in all four placements, since the copies are mirrored about the spine and
+the channel. A budget is the time that the top may take outside the partition
+pin, counted from the partition's mean clock arrival, and every minimum is 0.
+
+The table gives the least setup and the least hold margin of each interface in
+each placement, in ps, from the flat timing of R11 with SPEF at SS (setup) and
+FF (hold). A setup margin is the budget less the time that the top takes, and a
+hold margin is the time that the top takes beyond the minimum.
+
+=============  ===================  ==============  ==============  ==============  ==============
+Interface      Budget               R0              MY              MX              R180
+=============  ===================  ==============  ==============  ==============  ==============
+``req_``       430 ps               +164.4 / +28.8  +170.9 / +29.0  +164.6 / +32.7  +161.6 / +30.9
+``rsp_``       430 ps               +224.9 / +30.2  +252.6 / +36.0  +266.4 / +33.0  +238.0 / +38.2
+``wr_``        430 ps               -7.2 / +31.5    +34.1 / +35.9   +12.6 / +31.7   +62.4 / +56.1
+``ret_``       430 ps               +29.5 / +57.9   +73.4 / +57.4   +18.4 / +64.5   +8.2 / +52.0
+``scan_out``   650 ps, 600 in R11   +32.0 / +89.2   +11.4 / +96.1   +51.9 / +77.5   -3.0 / +93.7
+``scan_in``    600 ps               not timed flat  not timed flat  not timed flat  not timed flat
+``scan_en``    300 ps, layout only  not timed flat  not timed flat  not timed flat  not timed flat
+``rst_n``      150 ps               +15.4 / +43.3   +31.4 / +40.3   +17.6 / +45.1   +24.9 / +41.5
+``clk``        none                 clock pin       clock pin       clock pin       clock pin
+=============  ===================  ==============  ==============  ==============  ==============
+
+- R11 was built with ``scan_out`` at 600 ps outside, and its margins are
+  given against that budget. The chain output of an east copy runs about
+  230 um to the top's scan pins and took 603 ps in R180, so the budget is now
+  650 ps, which adds 50 ps to every ``scan_out`` setup margin above.
+- ``scan_in`` is not timed flat, because its setup paths are false in the
+  top's ``func`` mode. ``scan_en`` is held at 0 in that mode at both levels.
+  Its 300 ps budget is used only by the layout, to keep its tree short and to
+  let the shift paths get their hold repair.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below and writes them under
-``build/handoff/``.
+``make handoff`` builds the views below under ``build/handoff/pool/``, and the
+partition's own views under ``build/handoff/cluster/``.
 
 ================  =================================================
 View              Contents
 ================  =================================================
 GDS               the whole macro, partitions merged in
 LEF               abstract with pins, obstructions and M9 supply pins
-Liberty           one per corner (slow for setup, fast for hold)
+Liberty           one per corner (slow, typical and fast)
 Netlist           gate-level, with the scan chains stitched
 SPEF              extracted parasitics, one per corner
 SDC               one per mode (``func`` and ``shift``)
 ================  =================================================
 
-Port budgets and pin sides
---------------------------
+Sign-off status
+---------------
 
-Budgets are the external delays outside the pool, counted from the mean clock
-arrival at its interface registers. Every minimum is 0. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs see 5 fF.
+**Pending: the closure run R12 of the top is in progress. The items below
+stand as of R11 until it ends.**
 
-=========================================  =====  ====  =====================
-Ports                                      Edge   Pins  External delay
-=========================================  =====  ====  =====================
-``proc0_req`` to ``proc3_req``, ``_rsp``   north  588   355 ps
-``proc4_req`` to ``proc7_req``, ``_rsp``   south  588   355 ps
-``hdr_in``                                 west   512   445 ps
-``hdr_out``                                east   512   445 ps
-``cfg_in_*``, ``cfg_cpl_*``                west   324   485 ps
-``epoch_*``                                west   11    485 ps
-``clk``, ``rst_n``                         west   2     485 ps (reset)
-``scan_*``                                 west   41    485 ps, 3 ns in shift
-=========================================  =====  ====  =====================
+The partition signed off in R08 with 0.12 um supply straps. The top's last
+whole sign-off run, R10, was open only on the static drop, at 2.25% on VDD.
+R11 widened the partition straps to 0.216 um and rebuilt both levels. The
+following are not signed off:
 
-The processor pins sit at the middle of the north and south edges, at the ends
-of the pool's spine. The header pins spread along the west and east edges.
-The other west pins gather around the mouth of the west channel and spill onto
-M6 over the west partitions.
-
-Power pins
-----------
-
-The supply pins are the M9 straps of the pool's M8/M9 mesh. The chip connects
-its grid to them from above. The pool routes signals on M1 to M7, and M8 and M9
-carry its power.
-
-The 2.5% static IR limit covers the drop from the M9 pins to the cells, shared
-equally between the pool's top and its partitions. The chip's own drop down to
-the M9 pins is not part of it. The analysis assumes 6 mW for each bank macro
-and 4 mW for each top macro (212 mW of macro power at 8 banks).
+- R11 ran the layout, timing, clock, power and drop checks of both levels,
+  and DRC and LVS of the partition, which passed. The top's DRC was not
+  completed, and equivalence, the testbench, the crossing check and the levels
+  check were not run on the layouts of R11.
+- The top's static drop with the partitions' power drawn has not been
+  measured. The estimate is 1.10% on VDD and 1.12% on VSS (R11).
+- The partition of R11 (setup +25.1 ps, hold +13.9 ps at sign-off) has not
+  been timed with ``scan_out`` at 650 ps.
+- Flat over both levels, three partition pins miss their budgets in R11:
+  ``wr_data[86]`` by 7.2 ps and ``wr_data[65]`` by 1.8 ps in R0, and
+  ``scan_out[1]`` by 3.0 ps in R180 against 600 ps. The top's repair on
+  extracted wires now constrains every partition pin that has less than 10 ps
+  of budget margin.
 
 Known limits
 ------------
@@ -188,10 +343,6 @@ Known limits
 - The SRAM macros have typical timing views only and carry a 10% derate.
   Timing figures that rest on them, including the Liberty arcs through them,
   are estimates.
-- The update rate of 95% holds only for the traffic stated in *Sabal-TUE
-  interface*, section Update rate. It is measured by the testbench's workload
-  run, not on silicon.
-- ``BANKS`` is not final. Capacity (256 entries per bank, 8,192 at 8 banks)
-  and the update rate both fall if it is set below 8.
-- The pin counts, sizes and power figures in these notes are derived from
-  the design, not measured.
+- The kit's SRAM macros have no layout, so their cells are empty in the GDS.
+- The update rate is measured by the testbench's workload run, for the traffic
+  stated in *Sabal-TUE interface*, section Update rate.

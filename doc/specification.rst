@@ -345,7 +345,7 @@ Memories
 =====================  =====  ============  ==================================  ===================================
 Macro                  Count  Size (um)     Use                                 Wrapper
 =====================  =====  ============  ==================================  ===================================
-``fakeram_256x128``    32     16.72 x 84.0  banks, 8 per partition              ``sram_bank``
+``fakeram_256x128``    24     16.72 x 84.0  banks, 6 per partition              ``sram_bank``
 ``fakeregfile_64x64``  4      8.36 x 28.0   staging buffer, two-port            staging wrapper in the engine
 ``fakeram7_256x32``    1      8.36 x 42.0   free-slot bitmap, single port       bitmap wrapper in the engine
 =====================  =====  ============  ==================================  ===================================
