@@ -24,9 +24,11 @@ R09    1de7506  pool      detailed route     n/a        n/a       n/a       n/a 
 R10    3965dba  pool      sign-off, open     +37.9      0         +12.1     8,944 (2.1%)    0      6,049
 R11    535d84f  cluster   sign-off, figures  +25.1      0         +13.9     n/a             0      5,439
 R11    535d84f  pool      sign-off, figures  +9.8       0         +2.7      11,783          n/a    6,158
+R12    bf54f26  cluster   sign-off, passed   +35.4      0         +13.9     n/a             0      5,491
+R12    bf54f26  pool      sign-off, failed   +26.7      0         +3.1      n/a             1,005  6,022
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
-R05, R06, R07 and R11 give the commit that was built, and
+R05, R06, R07, R11 and R12 give the commit that was built, and
 every other row gives the commit that recorded the run.
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -45,4 +47,6 @@ about 225 router faults left. R10 is the top's last whole run before the
 partition's supply straps were widened, open only on the static drop. R11
 splits that drop and lays out both levels with the wider straps; its sign-off
 runs covered the checks that give the recorded figures, with DRC and LVS on
-the partition, and its top figures leave out the partitions' power.
+the partition, and its top figures leave out the partitions' power. R12 is
+the closure run from a clean checkout: the partition passes, and the top
+fails only on DRC rule M4.W.3, with one port budget missed by 9.0 ps.
