@@ -185,17 +185,12 @@ part of it. The analysis assumes 6 mW for each bank macro and 4 mW for each
 top macro, 164 mW of macro power in all.
 
 =========  ======  ================  ================
-Level      Share   VDD (R11)         VSS (R11)
+Level      Share   VDD (R12)         VSS (R12)
 =========  ======  ================  ================
-Partition  0.75%   0.53% (3.71 mV)   0.39% (2.71 mV)
-Top        1.75%   1.03% (7.22 mV)   1.09% (7.66 mV)
+Partition  0.75%   0.47% (3.30 mV)   0.53% (3.69 mV)
+Top        1.75%   1.09% (7.64 mV)   1.12% (7.82 mV)
+Together   2.5%    1.56%             1.65%
 =========  ======  ================  ================
-
-Note that the top's figures of R11 leave out the partitions' current. That
-analysis drew the partitions' power as zero (86.0 mW for the whole pool,
-against 335.8 mW in R10), and its worst points lie among the top's own
-cells. With each partition drawing 62.6 mW, the estimate of R11 puts the top's
-drop at 7.67 mV (1.10%) on VDD and 7.82 mV (1.12%) on VSS.
 
 Obligations on the switch
 -------------------------
@@ -315,27 +310,19 @@ SDC               one per mode (``func`` and ``shift``)
 Sign-off status
 ---------------
 
-**Pending: the closure run R12 of the top is in progress. The items below
-stand as of R11 until it ends.**
+The closure run R12 rebuilt both levels from a clean checkout. The partition
+is signed off (``SIGNOFF PASS cluster: 28 passed``), and it also passes
+sign-off's release bars on that build. The top is not signed off:
 
-The partition signed off in R08 with 0.12 um supply straps. The top's last
-whole sign-off run, R10, was open only on the static drop, at 2.25% on VDD.
-R11 widened the partition straps to 0.216 um and rebuilt both levels. The
-following are not signed off:
+- DRC rule M4.W.3 fails at the top with 1,005 markers in the windows that the
+  deck ran. They are the 96 nm tall M4 pads of the partition's vias on its
+  bank supply pins. The partition's own run does not judge this rule.
+- One partition port budget is missed flat: ``ret_free[9]`` of the MY copy
+  takes 9.0 ps more than its 430 ps outside.
 
-- R11 ran the layout, timing, clock, power and drop checks of both levels,
-  and DRC and LVS of the partition, which passed. The top's DRC was not
-  completed, and equivalence, the testbench, the crossing check and the levels
-  check were not run on the layouts of R11.
-- The top's static drop with the partitions' power drawn has not been
-  measured. The estimate is 1.10% on VDD and 1.12% on VSS (R11).
-- The partition of R11 (setup +25.1 ps, hold +13.9 ps at sign-off) has not
-  been timed with ``scan_out`` at 650 ps.
-- Flat over both levels, three partition pins miss their budgets in R11:
-  ``wr_data[86]`` by 7.2 ps and ``wr_data[65]`` by 1.8 ps in R0, and
-  ``scan_out[1]`` by 3.0 ps in R180 against 600 ps. The top's repair on
-  extracted wires now constrains every partition pin that has less than 10 ps
-  of budget margin.
+Every other check of the top passes in R12: setup +26.7 ps at SS, hold
++3.1 ps at FF, a static drop of 1.09% (VDD) and 1.12% (VSS) against the top's
+1.75%, LVS, routing, power and the levels check.
 
 Known limits
 ------------
