@@ -119,7 +119,7 @@ placement, resizing, clock-tree and global-route steps do. The top shows the
 same step at work, with no ``xp`` cell before it, 3,780 after it and 2,592 in
 the final layout. The flow now sets the list in a hook ahead of that step at
 both levels, and before the repair on extracted wires at the top (commit
-following b88af3d); in run R12 the top placed 41,099 counted cells (821 fewer than R10) and
+666a339). In run R12 the top placed 41,099 counted cells (821 fewer than R10) and
 the partition 37,570 (1,225 more than R08's 36,345, which we have not
 broken down). The groups were not counted again in R12.
 
