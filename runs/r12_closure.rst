@@ -73,6 +73,14 @@ Partition port budgets, four placements           **miss**: ret_free[9] of MY by
 Layout targets                                    pass: SLVT 1.7%, 11.0%, 3.7%; 52.98%; 11.88 um
 ================================================  ====================================================
 
+Worst flat paths, both levels with sign-off's SPEF of R12 (from the flat
+timing script's reports, slack in ps)::
+
+   func SS setup  u_engine.u_allocator.follow_source[17] -> u_engine.u_allocator.second_bit[16]   26.6
+   func SS setup  u_engine.u_allocator.follow_source[17] -> u_engine.u_allocator.second_bit[71]   30.4
+   func FF hold   u_engine.u_allocator.refilling[8] -> u_engine.u_retire.outstanding[2]          9.9
+   func FF hold   u_engine.u_allocator.refilling[9] -> u_distribution_north.index_n[14]         13.6
+
 The least setup margins of the port budgets were +51.5 ps (R0), -9.0 (MY),
 +30.4 (MX) and +4.7 (R180), and the least hold margins +26.0, +22.7, +28.8
 and +28.9 ps.
