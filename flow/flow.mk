@@ -54,7 +54,7 @@ $(CLUSTER_RESULTS)/1_synth.odb: $(SYNTH_DIR)/cluster/cluster.v constraints/clust
 
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb \
 		$(addprefix $(FLOW_SCRIPTS)/,cluster_outline.tcl cluster_pins.tcl scan_swap.tcl \
-		cluster_banks.tcl cluster_taps.tcl cluster_pdn.tcl)
+		cluster_banks.tcl cluster_taps.tcl cluster_pdn.tcl cluster_pdn_post.tcl)
 	$(CLUSTER_FLOW) do-floorplan
 
 $(CLUSTER_RESULTS)/3_3_place_gp.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -131,6 +131,11 @@ $(CLUSTER_HANDOFF)/cluster.v: | $(CLUSTER_HANDOFF)/cluster.lef
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
 $(CLUSTER_HANDOFF)/cluster_%.spef: | $(CLUSTER_HANDOFF)/cluster_%.lib
+	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
+
+# The slow session also writes the mean clock arrival over the partition's registers, which
+# the top's budget repair counts from.
+$(CLUSTER_HANDOFF)/cluster_slow_tree.txt: | $(CLUSTER_HANDOFF)/cluster_slow.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
 # One SDC a mode, named like the constraints

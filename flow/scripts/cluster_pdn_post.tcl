@@ -1,0 +1,51 @@
+# BANK PIN VIAS
+# Where a bank's M4 supply pin meets a strap, the grid fills the pin's whole 96 nm height
+# with the via's M4 pad. The bank has no layout, so that pad stands alone in the GDS, and
+# the kit's deck bars an M4 shape whose height is an even multiple of M4's 24 nm width.
+# Each such via is drawn again with its M4 pad cut back to its rows of cuts; its cuts and
+# its M5 pad stay as they were.
+set block [ord::get_db_block]
+set width [[[ord::get_db_tech] findLayer M4] getWidth]
+
+# The M4 pad's height of a generated via, in database units.
+proc pad_height {via} {
+  set params [$via getViaParams]
+  expr {[$params getNumCutRows] * [$params getYCutSize] \
+      + ([$params getNumCutRows] - 1) * [$params getYCutSpacing] \
+      + 2 * [$params getYBottomEnclosure]}
+}
+
+set trimmed {}
+foreach via [$block getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4"} continue
+  set height [pad_height $via]
+  if {$height % (2 * $width) != 0} continue
+  set name [$via getName]_trim
+  set new [odb::dbVia_create $block $name]
+  $new setViaGenerateRule [$via getViaGenerateRule]
+  $params setYBottomEnclosure 0
+  $new setViaParams $params
+  dict set trimmed [$via getName] $new
+  puts [format "bank pin vias: %s has an M4 pad %d nm tall, drawn again as %s (%d nm)" \
+      [$via getName] $height $name [pad_height $new]]
+}
+
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![dict exists $trimmed [$via getName]]} continue
+      set point [$box getViaXY]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire [dict get $trimmed [$via getName]] [lindex $point 0] [lindex $point 1] $shape
+      incr count
+    }
+  }
+}
+puts "bank pin vias: $count drawn again"
