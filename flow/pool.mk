@@ -14,7 +14,7 @@ POOL_FINAL_PICTURE = $(abspath $(BUILD_DIR))/flow/pool_final.png
 POOL_PARTITION_VIEWS ?= $(CLUSTER_HANDOFF)
 POOL_PARTITION_GDS ?= $(CLUSTER_RESULTS)/6_final.gds
 POOL_PARTITION_FILES = $(addprefix $(POOL_PARTITION_VIEWS)/,cluster.lef cluster_slow.lib \
-	cluster_fast.lib cluster_typical.lib)
+	cluster_fast.lib cluster_typical.lib cluster_slow_tree.txt)
 
 # The platform's list is replaced whole on the command line, as for the partition.
 POOL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*

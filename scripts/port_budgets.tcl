@@ -112,6 +112,7 @@ if {[llength $ss_pins] != [llength $ff_pins]} {
     fail "the SS and FF pin tables differ in length"
 }
 set worst {}
+set by_interface {}
 set untimed {}
 set missed 0
 foreach ss $ss_pins ff $ff_pins {
@@ -140,11 +141,19 @@ foreach ss $ss_pins ff $ff_pins {
         set outside [expr {[mean $late_mean FF,$instance] + $uncertainty(hold) - $required_min}]
         set hold [expr {$outside - [dict get $budgets $pin min]}]
     }
+    set interface [lindex [regexp -inline {^(req_|rsp_|wr_|ret_|scan_out|scan_in|scan_en|rst_n)} $pin] 1]
+    if {$interface eq ""} {
+        set interface [lindex [split $pin \[] 0]
+    }
     foreach side {setup hold} {
         set margin [set $side]
         set key $instance,$side
         if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
             dict set worst $key [list $margin $pin]
+        }
+        set key $interface,$instance,$side
+        if {![dict exists $by_interface $key] || $margin < [lindex [dict get $by_interface $key] 0]} {
+            dict set by_interface $key [list $margin $pin]
         }
         if {$margin < 0} {
             incr missed
@@ -166,6 +175,15 @@ foreach instance [lsort [dict keys $placement]] {
         puts [format "%s (%s) %s: least margin %.1f ps at %s" $instance $orientation $side $margin $pin]
         puts [format "FIGURE port_budget_%s_margin_%s_ps %.1f" $side $orientation $margin]
     }
+}
+# By interface, for the integration notes: the least setup and hold margin of each port
+# group in each placement.
+foreach key [lsort [dict keys $by_interface *,setup]] {
+    lassign [split $key ,] interface instance
+    lassign [dict get $by_interface $key] setup setup_pin
+    lassign [dict get $by_interface $interface,$instance,hold] hold hold_pin
+    puts [format "interface %-10s %-14s %-5s setup %+7.1f ps at %-16s hold %+7.1f ps at %s" \
+        $interface $instance [dict get $placement $instance] $setup $setup_pin $hold $hold_pin]
 }
 if {$missed} {
     puts "PORT BUDGETS MISS: $missed budgets broken"

@@ -28,3 +28,27 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name cluster_$corner -cell_name cluster \
     $::env(HANDOFF_DIR)/cluster_$corner.lib
+
+# MEAN CLOCK ARRIVAL
+# The port budgets count from the mean clock arrival over the partition's registers, while
+# the view gives only the shortest and longest tree inside. The slow session writes the
+# mean early and late arrival, with the clock pin's slew that they were read at, for the
+# top's budget repair.
+if {$corner eq "slow"} {
+    set early {}
+    set late {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $early]} {
+        error "no register of the partition is clocked"
+    }
+    set stream [open $::env(HANDOFF_DIR)/cluster_slow_tree.txt w]
+    puts $stream "clock_slew_ps [get_property [get_ports clk] slew_max]"
+    puts $stream "registers [llength $early]"
+    puts $stream "early_mean_ps [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]"
+    puts $stream "late_mean_ps [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]"
+    close $stream
+}

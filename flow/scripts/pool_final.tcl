@@ -104,14 +104,35 @@ foreach corner {slow fast} {
 }
 set period [get_property [get_clocks clk] period]
 set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */cluster_slow.lib]
+
+# The budgets count from the mean clock arrival over a partition's registers. The
+# partition's slow session wrote its mean tree; the view's tree at that session's clock
+# slew turns it into an offset from the view's shortest and longest tree. An output's
+# required time is that of its latest transition, as flat timing reads it (R12 took the
+# latest arrival and the least slack, of either transition, and read an output pin at
+# least 19 ps better here than flat).
+set stream [open [file join [file dirname $library] cluster_slow_tree.txt]]
+set tree [dict create {*}[read $stream]]
+close $stream
+foreach key {clock_slew_ps early_mean_ps late_mean_ps} {
+  if {![dict exists $tree $key]} {
+    error "the partition's tree file gives no $key"
+  }
+}
+set early_offset [expr {[dict get $tree early_mean_ps] - [view_tree $library [dict get $tree clock_slew_ps] min]}]
+set late_offset [expr {[dict get $tree late_mean_ps] - [view_tree $library [dict get $tree clock_slew_ps] max]}]
+puts [format "port budget: mean tree %.1f ps after the shortest, %.1f ps before the longest" \
+    $early_offset [expr {-$late_offset}]]
 set budget_pins {}
+set table [open $::env(REPORTS_DIR)/6_port_budgets.tsv w]
+puts $table "pin\tdirection\tbudget_ps\tarrival_ps\tslack_ps\tearly_mean_ps\tlate_mean_ps\tmargin_ps"
 foreach instance [get_cells u_cluster*] {
   set name [get_full_name $instance]
   set clock_pin [get_pins $name/clk]
   set slew [get_property $clock_pin slew_max]
   lassign [arrival_range $clock_pin slow] early late
-  set early_mean [expr {$early + [view_tree $library $slew min]}]
-  set late_mean [expr {$late + [view_tree $library $slew max]}]
+  set early_mean [expr {$early + [view_tree $library $slew min] + $early_offset}]
+  set late_mean [expr {$late + [view_tree $library $slew max] + $late_offset}]
   foreach pin [get_pins $name/*] {
     set direction [get_property $pin direction]
     set port [get_property $pin lib_pin_name]
@@ -123,10 +144,14 @@ foreach instance [get_cells u_cluster*] {
       set margin [expr {$budget - ($arrival - $late_mean)}]
       set side -to
     } else {
-      set required [expr {$arrival + [pin_slack $pin]}]
+      set required [tcl::mathfunc::min \
+          [expr {[get_property $pin arrival_max_rise] + [get_property $pin slack_max_rise]}] \
+          [expr {[get_property $pin arrival_max_fall] + [get_property $pin slack_max_fall]}]]
       set margin [expr {$budget - ($early_mean + $period - $uncertainty - $required)}]
       set side -through
     }
+    puts $table [join [list [get_full_name $pin] $direction $budget $arrival [pin_slack $pin] \
+        $early_mean $late_mean [format %.1f $margin]] \t]
     if {$margin >= 10.0} continue
     set_max_delay 0 $side $pin
     set_max_delay [expr {$margin - 10.0 - [pin_slack $pin]}] $side $pin
@@ -134,6 +159,8 @@ foreach instance [get_cells u_cluster*] {
     puts [format "port budget: %s margin %.1f ps, slack for the repair %.1f ps" [get_full_name $pin] $margin [pin_slack $pin]]
   }
 }
+
+close $table
 
 source $::env(LAYOUT_SETTINGS)
 repair_extracted_wires
