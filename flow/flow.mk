@@ -54,7 +54,7 @@ $(CLUSTER_RESULTS)/1_synth.odb: $(SYNTH_DIR)/cluster/cluster.v constraints/clust
 
 $(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_RESULTS)/1_synth.odb \
 		$(addprefix $(FLOW_SCRIPTS)/,cluster_outline.tcl cluster_pins.tcl scan_swap.tcl \
-		cluster_banks.tcl cluster_taps.tcl cluster_pdn.tcl cluster_pdn_post.tcl)
+		cluster_banks.tcl cluster_taps.tcl cluster_pdn.tcl macro_via_pads.tcl)
 	$(CLUSTER_FLOW) do-floorplan
 
 $(CLUSTER_RESULTS)/3_3_place_gp.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -37,7 +37,7 @@ $(POOL_RESULTS)/1_synth.odb: $(SYNTH_DIR)/pool/pool.v constraints/pool_func.sdc 
 
 $(POOL_RESULTS)/2_floorplan.odb: $(POOL_RESULTS)/1_synth.odb \
 		$(addprefix $(FLOW_SCRIPTS)/,pool_outline.tcl pool_floorplan_post.tcl pool_partitions.tcl \
-		scan_swap.tcl pool_pins.tcl pool_srams.tcl pool_regions.tcl pool_pdn.tcl) $(LAYOUT_SETTINGS)
+		scan_swap.tcl pool_pins.tcl pool_srams.tcl pool_regions.tcl pool_pdn.tcl macro_via_pads.tcl) $(LAYOUT_SETTINGS)
 	$(POOL_FLOW) do-floorplan
 
 # PLACEMENT

@@ -31,7 +31,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/cluster_taps.tcl
 export PDN_TCL = $(DESIGN_DIR)/../scripts/cluster_pdn.tcl
-export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/cluster_pdn_post.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/macro_via_pads.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

@@ -51,6 +51,7 @@ export IO_PLACER_V = M5 M7
 
 # POWER GRID
 export PDN_TCL = $(DESIGN_DIR)/../scripts/pool_pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/macro_via_pads.tcl
 
 # PLACEMENT
 # Every port gets a buffer of its own, which sign-off asks for at every port that switches,

@@ -1,9 +1,10 @@
-# BANK PIN VIAS
-# Where a bank's M4 supply pin meets a strap, the grid fills the pin's whole 96 nm height
-# with the via's M4 pad. The bank has no layout, so that pad stands alone in the GDS, and
-# the kit's deck bars an M4 shape whose height is an even multiple of M4's 24 nm width.
-# Each such via is drawn again with its M4 pad cut back to its rows of cuts; its cuts and
-# its M5 pad stay as they were.
+# MACRO PIN VIAS
+# Where a memory's M4 supply pin meets an M5 strap, the grid fills the pin's whole 96 nm
+# height with the via's M4 pad. The kit's memories have no layout, so that pad stands
+# alone in the GDS, and the kit's deck bars an M4 shape whose height is an even multiple
+# of M4's 24 nm width (rule M4.W.3). Each such via is drawn again with its M4 pad cut back
+# to its rows of cuts; its cuts and its M5 pad stay as they were. Both levels run this
+# after their grid.
 set block [ord::get_db_block]
 set width [[[ord::get_db_tech] findLayer M4] getWidth]
 
@@ -28,7 +29,7 @@ foreach via [$block getVias] {
   $params setYBottomEnclosure 0
   $new setViaParams $params
   dict set trimmed [$via getName] $new
-  puts [format "bank pin vias: %s has an M4 pad %d nm tall, drawn again as %s (%d nm)" \
+  puts [format "macro pin vias: %s has an M4 pad %d nm tall, drawn again as %s (%d nm)" \
       [$via getName] $height $name [pad_height $new]]
 }
 
@@ -48,4 +49,4 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "bank pin vias: $count drawn again"
+puts "macro pin vias: $count drawn again"
