@@ -169,3 +169,66 @@ foreach entry $budget_pins {
   puts [format "port budget: %s after the repair, slack %.1f ps" [get_full_name $pin] [pin_slack $pin]]
   unset_path_exceptions $side $pin
 }
+
+# PORT BUFFERS
+# Every used port keeps a buffer or an inverter between it and the logic. The repair after
+# global routing may merge a port's inverter into the gate behind it (R13: cfg_in_valid went
+# straight into an AND gate, and sign-off's electrical check failed on it). Where a port has
+# lost its buffer, one is put at the port, placed and routed here, after the last repair.
+proc is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+set unbuffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[$port getIoType] eq "INPUT"} {
+    if {![llength $loads] || [string match clk [$port getName]]} continue
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} continue
+  } elseif {[$port getIoType] eq "OUTPUT"} {
+    if {[llength $drivers] == 1 && ![llength $loads] && [is_buffer [[lindex $drivers 0] getInst]]} continue
+  } else {
+    continue
+  }
+  lappend unbuffered $port
+}
+
+if {[llength $unbuffered]} {
+  set dbu [$block getDbUnitsPerMicron]
+  # The fillers are laid again afterwards from the same masters.
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      dict set fillers [[$inst getMaster] getName] 1
+    }
+  }
+  remove_fillers
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  foreach port $unbuffered {
+    set box [$port getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name port_buffer -net_name port_net -location [list $x $y]]
+    puts "port buffer: [$port getName] had none, now [$buffer getName]"
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_port_buffers_drc.rpt -verbose 1
+  filler_placement [dict keys $fillers]
+  global_connect
+  set stream [open $::env(REPORTS_DIR)/6_port_buffers_drc.rpt]
+  set faults [regexp -all {violation type:} [read $stream]]
+  close $stream
+  if {$faults} {
+    error "routing the port buffers left $faults router faults"
+  }
+}
