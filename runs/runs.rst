@@ -26,9 +26,12 @@ R11    535d84f  cluster   sign-off, figures  +25.1      0         +13.9     n/a 
 R11    535d84f  pool      sign-off, figures  +9.8       0         +2.7      11,783          n/a    6,158
 R12    bf54f26  cluster   sign-off, passed   +35.4      0         +13.9     n/a             0      5,491
 R12    bf54f26  pool      sign-off, failed   +26.7      0         +3.1      n/a             1,005  6,022
+R13a   d38c3e0  cluster   sign-off, passed   +25.2      0         +11.3     n/a             0      5,493
+R13a   d38c3e0  pool      sign-off, failed   +36.5      0         +5.6      n/a             0      6,027
+R13b   4f5e331  pool      sign-off, passed   +36.5      0         +5.9      n/a             0      6,027
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
-R05, R06, R07, R11 and R12 give the commit that was built, and
+R05, R06, R07, R11, R12 and R13 give the commit that was built, and
 every other row gives the commit that recorded the run.
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -49,4 +52,8 @@ splits that drop and lays out both levels with the wider straps; its sign-off
 runs covered the checks that give the recorded figures, with DRC and LVS on
 the partition, and its top figures leave out the partitions' power. R12 is
 the closure run from a clean checkout: the partition passes, and the top
-fails only on DRC rule M4.W.3, with one port budget missed by 9.0 ps.
+fails only on DRC rule M4.W.3, with one port budget missed by 9.0 ps. R13 is
+the closure and release run: R13a from a clean checkout signed off the
+partition and left the top with one port without a buffer; R13b redid the
+top's final stage on that build, and both levels pass sign-off, its release
+bars and every project script.

@@ -6,18 +6,18 @@ cluster,bench_lookup_latency_max_cycles,8
 cluster,bench_lookup_latency_min_cycles,8
 cluster,bench_single_bank_placed_pct,68.5
 cluster,bench_update_placed_pct,98.5
-cluster,cell_area_um2,5491.19
+cluster,cell_area_um2,5492.74
 cluster,core_area_um2,24665.9
 cluster,die_area_um2,26671.4
 cluster,excepted_endpoints,0
 cluster,exceptions,2
-cluster,hold_slack_ns,0.013856
+cluster,hold_slack_ns,0.011281
 cluster,period_ns,0.888
-cluster,power_mw,62.618
-cluster,setup_slack_ns,0.035384
+cluster,power_mw,62.7342
+cluster,setup_slack_ns,0.02521
 cluster,synth_cells,28969
 cluster,timed_endpoints,28426
-cluster,wire_length_um,481860
+cluster,wire_length_um,482716
 pool,bench_bitmap_port_pct,15.5
 pool,bench_busy_run_placed_pct,96.3
 pool,bench_held_bank_write_gap_cycles,65
@@ -25,16 +25,16 @@ pool,bench_lookup_latency_max_cycles,8
 pool,bench_lookup_latency_min_cycles,8
 pool,bench_single_bank_placed_pct,68.5
 pool,bench_update_placed_pct,98.5
-pool,cell_area_um2,6021.67
+pool,cell_area_um2,6026.76
 pool,core_area_um2,127373
 pool,die_area_um2,127373
 pool,excepted_endpoints,20
 pool,exceptions,3
-pool,hold_slack_ns,0.003147
+pool,hold_slack_ns,0.005899
 pool,lookup_latency_spread_cycles,0
 pool,period_ns,0.888
-pool,power_mw,335.532
-pool,setup_slack_ns,0.0267
+pool,power_mw,336.294
+pool,setup_slack_ns,0.036501
 pool,synth_cells,21035
 pool,timed_endpoints,39598
-pool,wire_length_um,1.11427e+06
+pool,wire_length_um,1.12905e+06
