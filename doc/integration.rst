@@ -53,7 +53,7 @@ with the RTL, so every pool on the chip is the same macro, with 24 banks and
 Outline and pins
 ----------------
 
-The macro is a rectangle of 399.11 x 319.14 um (R11). The partitions are
+The macro is a rectangle of 399.11 x 319.14 um (R13). The partitions are
 174.53 x 152.82 um each, with a 50.06 um spine between west and east and an
 11.88 um channel between north and south. The pool routes signals on M1 to M7,
 and M8 and M9 carry its power.
@@ -116,14 +116,14 @@ Clock
   along the channel reaches the single point of divergence at the die centre,
   and every branch starts there: the four partition clock pins, the spine
   registers and the registers in the west and east channels.
-- In R11 the clock reached the registers 455 to 559 ps after the pin at SS
-  and 277 to 358 ps at FF, with OCV, measured flat over both levels. The
+- In R13 the clock reached the registers 464 to 571 ps after the pin at SS
+  and 281 to 358 ps at FF, with OCV, measured flat over both levels. The
   Liberty views carry this insertion delay as clock tree path arcs on ``clk``.
   The chip balances its own tree to the pin against those arcs, so that the
   switch's registers meet the pool's interface registers at the same mean
   arrival, from which every budget counts.
 - Sign-off holds the port registers of each level within 44 ps of that
-  level's mean arrival. R11 measured 18.5 ps in the top and 10.6 ps in the
+  level's mean arrival. R13 measured 12.9 ps in the top and 10.6 ps in the
   partition at SS.
 
 Reset
@@ -155,7 +155,7 @@ Every flop is on a chain, and the clock gates are held open while ``scan_en``
 is 1. Partition ``c`` (``u_cluster0`` to ``u_cluster3``) holds chains ``4c``
 to ``4c+3``, and the top holds chains 16 to 19. The chains are stitched by
 location after placement. The lengths below are those of the routed netlists
-of R11, 32,947 flops in all.
+of R13, 32,947 flops in all.
 
 ====================  =============  =====  ======================
 Chains                Level          Flops  Data at ``scan_out``
@@ -185,11 +185,11 @@ part of it. The analysis assumes 6 mW for each bank macro and 4 mW for each
 top macro, 164 mW of macro power in all.
 
 =========  ======  ================  ================
-Level      Share   VDD (R12)         VSS (R12)
+Level      Share   VDD (R13)         VSS (R13)
 =========  ======  ================  ================
-Partition  0.75%   0.47% (3.30 mV)   0.53% (3.69 mV)
-Top        1.75%   1.09% (7.64 mV)   1.12% (7.82 mV)
-Together   2.5%    1.56%             1.65%
+Partition  0.75%   0.72% (5.05 mV)   0.67% (4.71 mV)
+Top        1.75%   1.09% (7.65 mV)   1.12% (7.83 mV)
+Together   2.5%    1.81%             1.79%
 =========  ======  ================  ================
 
 Obligations on the switch
@@ -263,28 +263,28 @@ the channel. A budget is the time that the top may take outside the partition
 pin, counted from the partition's mean clock arrival, and every minimum is 0.
 
 The table gives the least setup and the least hold margin of each interface in
-each placement, in ps, from the flat timing of R11 with SPEF at SS (setup) and
-FF (hold). A setup margin is the budget less the time that the top takes, and a
-hold margin is the time that the top takes beyond the minimum.
+each placement, in ps, from the flat timing of the closure run R13 with SPEF at
+SS (setup) and FF (hold). A setup margin is the budget less the time that the
+top takes, and a hold margin is the time that the top takes beyond the
+minimum. The port-budget script prints this table.
 
-=============  ===================  ==============  ==============  ==============  ==============
-Interface      Budget               R0              MY              MX              R180
-=============  ===================  ==============  ==============  ==============  ==============
-``req_``       430 ps               +164.4 / +28.8  +170.9 / +29.0  +164.6 / +32.7  +161.6 / +30.9
-``rsp_``       430 ps               +224.9 / +30.2  +252.6 / +36.0  +266.4 / +33.0  +238.0 / +38.2
-``wr_``        430 ps               -7.2 / +31.5    +34.1 / +35.9   +12.6 / +31.7   +62.4 / +56.1
-``ret_``       430 ps               +29.5 / +57.9   +73.4 / +57.4   +18.4 / +64.5   +8.2 / +52.0
-``scan_out``   650 ps, 600 in R11   +32.0 / +89.2   +11.4 / +96.1   +51.9 / +77.5   -3.0 / +93.7
-``scan_in``    600 ps               not timed flat  not timed flat  not timed flat  not timed flat
-``scan_en``    300 ps, layout only  not timed flat  not timed flat  not timed flat  not timed flat
-``rst_n``      150 ps               +15.4 / +43.3   +31.4 / +40.3   +17.6 / +45.1   +24.9 / +41.5
-``clk``        none                 clock pin       clock pin       clock pin       clock pin
-=============  ===================  ==============  ==============  ==============  ==============
+============  ===================  ==============  ==============  ==============  ==============
+Interface     Budget               R0              MY              MX              R180
+============  ===================  ==============  ==============  ==============  ==============
+``req_``      430 ps               +165.6 / +29.8  +178.5 / +35.5  +162.7 / +32.0  +164.1 / +35.2
+``rsp_``      430 ps               +235.3 / +33.8  +260.3 / +35.2  +223.5 / +34.7  +280.0 / +38.3
+``wr_``       430 ps               +43.8 / +47.6   +55.7 / +55.0   +55.7 / +61.7   +91.7 / +54.6
+``ret_``      430 ps               +57.5 / +59.4   +77.2 / +73.7   +28.9 / +74.8   +38.0 / +74.8
+``scan_out``  650 ps               +61.5 / +93.0   +36.9 / +114.1  +68.9 / +94.0   +41.7 / +111.9
+``scan_in``   600 ps               not timed flat  not timed flat  not timed flat  not timed flat
+``scan_en``   300 ps, layout only  not timed flat  not timed flat  not timed flat  not timed flat
+``rst_n``     150 ps               +86.2 / +23.3   +47.0 / +35.2   +37.2 / +37.5   +75.1 / +25.4
+``clk``       none                 clock pin       clock pin       clock pin       clock pin
+============  ===================  ==============  ==============  ==============  ==============
 
-- R11 was built with ``scan_out`` at 600 ps outside, and its margins are
-  given against that budget. The chain output of an east copy runs about
-  230 um to the top's scan pins and took 603 ps in R180, so the budget is now
-  650 ps, which adds 50 ps to every ``scan_out`` setup margin above.
+- The least margin of each placement lies on ``ret_free_valid`` (MX, R180),
+  ``wr_data`` (R0) and ``scan_out[1]`` (MY); the top's final stage repaired
+  ``scan_out[1]`` of the MY copy, which its own extraction read 4.2 ps over.
 - ``scan_in`` is not timed flat, because its setup paths are false in the
   top's ``func`` mode. ``scan_en`` is held at 0 in that mode at both levels.
   Its 300 ps budget is used only by the layout, to keep its tree short and to
@@ -310,19 +310,28 @@ SDC               one per mode (``func`` and ``shift``)
 Sign-off status
 ---------------
 
-The closure run R12 rebuilt both levels from a clean checkout. The partition
-is signed off (``SIGNOFF PASS cluster: 28 passed``), and it also passes
-sign-off's release bars on that build. The top is not signed off:
+Both levels are signed off in the closure run R13, and both pass sign-off's
+release bars on the same build:
 
-- DRC rule M4.W.3 fails at the top with 1,005 markers in the windows that the
-  deck ran. They are the 96 nm tall M4 pads of the partition's vias on its
-  bank supply pins. The partition's own run does not judge this rule.
-- One partition port budget is missed flat: ``ret_free[9]`` of the MY copy
-  takes 9.0 ps more than its 430 ps outside.
+.. code-block:: text
 
-Every other check of the top passes in R12: setup +26.7 ps at SS, hold
-+3.1 ps at FF, a static drop of 1.09% (VDD) and 1.12% (VSS) against the top's
-1.75%, LVS, routing, power and the levels check.
+   SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--release``, which runs every check and allows nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures in R13: setup +36.5 ps at SS, hold +5.9 ps at FF, a static
+drop of 1.09% (VDD) and 1.12% (VSS) against the top's 1.75%, DRC on the
+sampled windows, LVS, routing, power and the levels check all pass. The
+partition's: setup +25.2 ps, hold +11.3 ps, drop 0.72% and 0.67% against
+0.75%. The project's own checks (flat timing over both levels, clock arrival
+at the port registers, the port budgets above, scan shift through every chain,
+the four-state reset run and the layout targets) pass on the same build.
 
 Known limits
 ------------

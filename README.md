@@ -11,33 +11,80 @@ stages. The block is built in ASAP7 at 1.125 GHz (888 ps).
 
 ![The routed top level](doc/images/pool.png)
 
-The routed top level of run R12, with its four partitions (NW, NE, SW, SE)
+The routed top level of run R13, with its four partitions (NW, NE, SW, SE)
 drawn as blocks around the central spine. A second picture shows the routed
 partition with its row of six banks (in the same folder). Both pictures are
 made by the flow's picture scripts (`make pool-final`, `make cluster-final`) and scaled down.
 
+## Release 1.0
+
+Release 1.0 is the commit that carries run R13's records. Run R13 built the
+layout of both levels from a clean checkout of commit d38c3e0 and redid the
+top's final stage at commit 4f5e331, which changes only that stage and the
+pending list; the commits after 4f5e331 change only records and documents.
+Both levels are signed off, the partition in the clean-checkout run and the
+top after its final stage was redone:
+
+    SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Sign-off's release bars (`signoff run --release`, which runs every check and
+allows nothing open) pass on both levels of the same build:
+
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What this release does not cover, or covers only as an estimate:
+
+- `BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
+  126,000 cells (run R01); the pool therefore holds 29 SRAMs, not 37.
+- The bank and staging memories have typical-only timing views with a 10%
+  derate, and no layout. Every slack and Liberty arc through them, and their
+  power and drop, are estimates.
+- Sign-off's DRC ran on a sample of windows (58 of 288 for the partition, 256
+  of 1,280 for the top), as it does for every block of this size.
+- The top's final stage of R13 was redone on the build of the clean-checkout
+  run after a change to that stage alone (see the R13 record); the partition's
+  build and sign-off are those of the clean-checkout run.
+- The partition's static drop is 0.72% on VDD against its 0.75% share, 0.03
+  points from its limit; a later layout of the partition could use that up.
+- Sign-off's mutant check passes on both levels but names surviving mutants
+  in the completion buffer, the retire sequencer, the write scheduler, the
+  slot allocator, a bank's update port and a clock gate; they still want
+  better tests.
+
+To rebuild the release from a clean checkout (in R13a, `make signoff` took 2
+hours 2 minutes on 15 cores up to the top's sign-off verdict; the partition's
+release run took 34 minutes, and the top's 2 hours beside another run):
+
+    make signoff                      # both levels to GDS, sign-off, project scripts
+    signoff run signoff/cluster.toml --release --out build/release/cluster
+    signoff run signoff/pool.toml --release --out build/release/pool
+    make handoff handoff-check        # hand-off views, each read back
+    make model                        # the protocol models (needs rumur)
+
 ## Targets and results
 
-Figures come from the runs named; the run records are in `runs/`. R12 is one
-`make signoff` from a clean checkout of commit bf54f26, with `--record`, which
-rebuilt both levels to GDS and ran sign-off on both; the project's scripts
-ran on that build right after, since make stops at a failed sign-off run. Paths
-into the bank macros rest on their typical-only views with a 10% derate, so
-their slack is an estimate.
+Figures come from the runs named; the run records are in `runs/`. R13 is one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d38c3e0
+(R13a), which signed off the partition, and the top's final stage redone on
+that build at commit 4f5e331 with the top's sign-off and the project's scripts
+after it (R13b). Paths into the bank macros rest on their typical-only views
+with a 10% derate, so their slack is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +35.4 ps, hold +13.9 ps (FF); top: setup +26.7 ps, hold +3.1 ps (FF), at sign-off | R12 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R12 |
-| Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on both levels | R12 |
-| Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | R12 (bench) |
-| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | R12 (bench) |
-| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.5 ps of the mean at SS; flat over the four copies on the routed top: 18.2 ps from the mean, spread 28.3 ps (SS) | R12 |
-| Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R12 |
-| Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.47% VDD, 0.53% VSS; top 1.09% VDD (7.64 mV), 1.12% VSS (7.82 mV); together 1.56% VDD, 1.65% VSS | R12 |
-| Plain channels | at most 12 um | 11.88 um | R12 |
-| Outline | partition at most 26,700 um2, top 127,400 um2 | 26,671 um2 and 127,373 um2 | R12 |
-| Cells | about 126,000 | 136,900 synthesized (4 x 28,969 + 21,033); 37,570 placed per partition, 41,099 in the top | R12 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +25.2 ps, hold +11.3 ps (FF); top: setup +36.5 ps, hold +5.9 ps (FF), at sign-off | R13 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R13 |
+| Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on both levels | R13 |
+| Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | R13 (bench) |
+| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | R13 (bench) |
+| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.6 ps of the mean at SS; flat over the four copies on the routed top: 20.8 ps from the mean, spread 32.2 ps (SS) | R13 |
+| Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R13 |
+| Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.72% VDD (5.05 mV), 0.67% VSS (4.71 mV); top 1.09% VDD (7.65 mV), 1.12% VSS (7.83 mV); together 1.81% VDD, 1.79% VSS | R13 |
+| Plain channels | at most 12 um | 11.88 um | R13 |
+| Outline | partition at most 26,700 um2, top 127,400 um2 | 26,671 um2 and 127,373 um2 | R13 |
+| Cells | about 126,000 | 136,911 synthesized (4 x 28,969 + 21,035); 37,809 placed per partition, 40,678 in the top | R13 |
 | SRAMs | 37 at 8 banks | 29 at BANKS = 6 | R01 |
 
 The project's own scripts (`make signoff-scripts`) measure what sign-off does
@@ -45,30 +92,21 @@ not. Each is shown failing on a bad case in `tests/cases`.
 
 | Script | Limit | Measured | Run |
 |---|---|---|---|
-| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +26.6 ps (func SS), hold +9.9 ps (FF); shift setup +6.26 ns | R12 |
-| Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 18.2 ps, spread 28.3 ps (SS); 22.9 ps, 35.1 ps (FF) | R12 |
-| Partition port budgets, four placements | met | **missed** on one pin: least setup margin +51.5 ps (R0), -9.0 ps (MY, `ret_free[9]`), +30.4 ps (MX), +4.7 ps (R180); least hold margin +22.7 ps | R12 |
-| Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops; top with partitions: 20 chains, 32,947 flops; 0 errors | R12 |
-| Four-state simulation after reset | no unknown control output | 0 unknown samples in 3,000 cycles | R12 |
-| SLVT share | at most 28% | 1.7% partition, 11.0% top, 3.7% together | R12 |
-| Partition starting utilization, channels | 53%, at most 12 um | 52.98%, 11.88 um | R12 |
+| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +35.9 ps (func SS), hold +11.3 ps (FF); shift setup +6.26 ns | R13 |
+| Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 20.8 ps, spread 32.2 ps (SS); 22.8 ps, 34.2 ps (FF) | R13 |
+| Partition port budgets, four placements | met | least setup margin +43.8 ps (R0), +36.9 ps (MY), +28.9 ps (MX), +38.0 ps (R180); least hold margin +23.3 ps | R13 |
+| Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops; top with partitions: 20 chains, 32,947 flops; 0 errors | R13 |
+| Four-state simulation after reset | no unknown control output | 0 unknown samples in 3,000 cycles | R13 |
+| SLVT share | at most 28% | 4.8% partition, 11.3% top, 6.2% together | R13 |
+| Partition starting utilization, channels | 53%, at most 12 um | 52.98%, 11.88 um | R13 |
 
 ## Status
 
-The partition is signed off; the top is **not signed off**. Run R12, one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-bf54f26, ended with these verdicts:
-
-    SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL pool (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
-
-Two items are open and stand in `signoff/pending` with their figures:
-
-- Top DRC, rule M4.W.3: 1,005 markers in the windows that the deck ran. They
-  are the 96 nm tall M4 pads of the partition's vias on its bank supply pins,
-  which came with the wider partition straps; the fix is not found yet.
-- Partition port budgets: `ret_free[9]` of the MY copy takes 9.0 ps more than
-  its 430 ps outside.
+Both levels are signed off, and every project script passes on the same
+build (run R13). The verdict lines are in the release section above; the
+R13 record gives the whole account, including R13a's first top run, which
+failed on one bare input port (`cfg_in_valid`) and on a pending row that its
+own fix had made stale. `signoff/pending` is empty.
 
 The rest of the state at this commit:
 
@@ -77,21 +115,18 @@ The rest of the state at this commit:
   172.37 x 143.10 um at 53% starting utilization, spine 50.06 um, channels
   11.88 um.
 - The full-size RTL of both levels passes all eleven runs of the
-  self-checking testbench. Sign-off's mutant check passes on both levels, but
-  it names surviving mutants in the completion buffer, the retire sequencer,
-  the write scheduler, the slot allocator, a bank's update port and a clock
-  gate, which still want better tests.
-- The static drop meets both shares: the partition's straps were widened to
-  0.216 um after R11 split the top's drop of R10 (2.25%) and found most of
-  it in the via stacks on the partition's supply pins.
-- The partition also passes sign-off's release bars on the R12 build
-  (`SIGNOFF PASS cluster: 29 passed`). The top's release run was not made.
-- `make handoff-check` reads back every hand-off view of R12 without a fault.
+  self-checking testbench (sign-off's bench check, 14 items).
+- R12's open DRC item (rule M4.W.3) is closed: the M4-to-M5 vias on the
+  memories' supply pins, at both levels, have their M4 pads cut back to their
+  cuts.
+- R12's missed port budget is closed: the top's budget repair now reads
+  output pins as flat timing does, and every budget holds in all four
+  placements.
+- `make model` passes (three models, no error) and each of the 14 hazard runs
+  fails as intended (R13 record).
+- `make handoff-check` reads back every hand-off view of R13 without a fault.
 - In CI the bench, its coverage and mutants, the partition through placement,
   equivalence and the early constraint checks pass.
-
-`BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
-126,000 cells (run R01); the pool therefore holds 29 SRAMs, not 37.
 
 ## Using the repository
 
