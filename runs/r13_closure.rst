@@ -121,6 +121,14 @@ Partition port budgets, four placements           pass: least setup +43.8 (R0), 
 Layout targets                                    pass: SLVT 4.8%, 11.3%, 6.2%; 52.98%; 11.88 um
 ================================================  ====================================================
 
+Worst flat paths, both levels with sign-off's SPEF of R13 (from the flat
+timing script's reports, slack in ps)::
+
+   func SS setup  cfg_cpl_ready (input port) -> u_engine.u_completions.head[9]                          35.9
+   func SS setup  u_engine.u_allocator.follow_source[18] -> u_engine.u_allocator.top_bit[100]           36.0
+   func FF hold   u_cluster0/bank[5].table_bank.index[7] -> u_cluster0/bank[5].table_bank.index[5]      11.3
+   func FF hold   u_cluster1/bank[5].table_bank.index[7] -> u_cluster1/bank[5].table_bank.index[5]      11.3
+
 Excerpt of the port-budget script, least margin in each placement::
 
    u_cluster0 (R0) setup: least margin 43.8 ps at wr_data[65]
