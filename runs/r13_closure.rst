@@ -84,8 +84,9 @@ both levels::
 
 The top's own memory grid had such pads too (888), which R12 had not told
 apart from the partition's. A count of M4 edges of an even-multiple height in
-each GDS of this build (a short KLayout probe, not kept in the repository)
-found none, against 1,776 in a top built at aa1cf4d without the top's hook.
+each GDS of this build (a short KLayout probe, not kept in the repository,
+which flagged a 96 nm pad and passed an 82 nm one on a test layout) found
+none, against 1,776 in a top built at aa1cf4d without the top's hook.
 
 Port budgets
 ------------
