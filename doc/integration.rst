@@ -53,7 +53,7 @@ with the RTL, so every pool on the chip is the same macro, with 24 banks and
 Outline and pins
 ----------------
 
-The macro is a rectangle of 399.11 x 319.14 um (R13). The partitions are
+The macro is a rectangle of 399.11 x 319.14 um (R14). The partitions are
 174.53 x 152.82 um each, with a 50.06 um spine between west and east and an
 11.88 um channel between north and south. The pool routes signals on M1 to M7,
 and M8 and M9 carry its power.
@@ -116,14 +116,14 @@ Clock
   along the channel reaches the single point of divergence at the die centre,
   and every branch starts there: the four partition clock pins, the spine
   registers and the registers in the west and east channels.
-- In R13 the clock reached the registers 464 to 571 ps after the pin at SS
+- In R14 the clock reached the registers 464 to 571 ps after the pin at SS
   and 281 to 358 ps at FF, with OCV, measured flat over both levels. The
   Liberty views carry this insertion delay as clock tree path arcs on ``clk``.
   The chip balances its own tree to the pin against those arcs, so that the
   switch's registers meet the pool's interface registers at the same mean
   arrival, from which every budget counts.
 - Sign-off holds the port registers of each level within 44 ps of that
-  level's mean arrival. R13 measured 12.9 ps in the top and 10.6 ps in the
+  level's mean arrival. R14 measured 12.9 ps in the top and 10.6 ps in the
   partition at SS.
 
 Reset
@@ -155,7 +155,7 @@ Every flop is on a chain, and the clock gates are held open while ``scan_en``
 is 1. Partition ``c`` (``u_cluster0`` to ``u_cluster3``) holds chains ``4c``
 to ``4c+3``, and the top holds chains 16 to 19. The chains are stitched by
 location after placement. The lengths below are those of the routed netlists
-of R13, 32,947 flops in all.
+of R14, 32,947 flops in all.
 
 ====================  =============  =====  ======================
 Chains                Level          Flops  Data at ``scan_out``
@@ -185,7 +185,7 @@ part of it. The analysis assumes 6 mW for each bank macro and 4 mW for each
 top macro, 164 mW of macro power in all.
 
 =========  ======  ================  ================
-Level      Share   VDD (R13)         VSS (R13)
+Level      Share   VDD (R14)         VSS (R14)
 =========  ======  ================  ================
 Partition  0.75%   0.72% (5.05 mV)   0.67% (4.71 mV)
 Top        1.75%   1.09% (7.65 mV)   1.12% (7.83 mV)
@@ -263,7 +263,7 @@ the channel. A budget is the time that the top may take outside the partition
 pin, counted from the partition's mean clock arrival, and every minimum is 0.
 
 The table gives the least setup and the least hold margin of each interface in
-each placement, in ps, from the flat timing of the closure run R13 with SPEF at
+each placement, in ps, from the flat timing of the release run R14 with SPEF at
 SS (setup) and FF (hold). A setup margin is the budget less the time that the
 top takes, and a hold margin is the time that the top takes beyond the
 minimum. The port-budget script prints this table.
@@ -310,8 +310,9 @@ SDC               one per mode (``func`` and ``shift``)
 Sign-off status
 ---------------
 
-Both levels are signed off in the closure run R13, and both pass sign-off's
-release bars on the same build:
+Both levels are signed off in the release run R14, one ``make signoff`` from a
+clean checkout of commit 30b0890, and both pass sign-off's release bars on the
+same build:
 
 .. code-block:: text
 
@@ -325,7 +326,7 @@ With ``--release``, which runs every check and allows nothing open:
    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's figures in R13: setup +36.5 ps at SS, hold +5.9 ps at FF, a static
+The top's figures in R14: setup +36.5 ps at SS, hold +5.9 ps at FF, a static
 drop of 1.09% (VDD) and 1.12% (VSS) against the top's 1.75%, DRC on the
 sampled windows, LVS, routing, power and the levels check all pass. The
 partition's: setup +25.2 ps, hold +11.3 ps, drop 0.72% and 0.67% against

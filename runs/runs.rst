@@ -29,9 +29,11 @@ R12    bf54f26  pool      sign-off, failed   +26.7      0         +3.1      n/a 
 R13a   d38c3e0  cluster   sign-off, passed   +25.2      0         +11.3     n/a             0      5,493
 R13a   d38c3e0  pool      sign-off, failed   +36.5      0         +5.6      n/a             0      6,027
 R13b   4f5e331  pool      sign-off, passed   +36.5      0         +5.9      n/a             0      6,027
+R14    30b0890  cluster   release, passed    +25.2      0         +11.3     n/a             0      5,493
+R14    30b0890  pool      release, passed    +36.5      0         +5.9      n/a             0      6,027
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
-R05, R06, R07, R11, R12 and R13 give the commit that was built, and
+R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
 every other row gives the commit that recorded the run.
 
 R03b's slack is sign-off's own, on its extraction; R03a's is the flow's. R04
@@ -53,7 +55,12 @@ runs covered the checks that give the recorded figures, with DRC and LVS on
 the partition, and its top figures leave out the partitions' power. R12 is
 the closure run from a clean checkout: the partition passes, and the top
 fails only on DRC rule M4.W.3, with one port budget missed by 9.0 ps. R13 is
-the closure and release run: R13a from a clean checkout signed off the
+the closure run: R13a from a clean checkout signed off the
 partition and left the top with one port without a buffer; R13b redid the
 top's final stage on that build, and both levels pass sign-off, its release
 bars and every project script.
+
+R14 is the release run: one ``make signoff`` from a clean checkout of
+30b0890 signed off both levels and passed every project script, the release
+runs of both levels passed on its build, and its layout is byte for byte
+that of R13.

@@ -11,19 +11,16 @@ stages. The block is built in ASAP7 at 1.125 GHz (888 ps).
 
 ![The routed top level](doc/images/pool.png)
 
-The routed top level of run R13, with its four partitions (NW, NE, SW, SE)
+The routed top level of run R14, with its four partitions (NW, NE, SW, SE)
 drawn as blocks around the central spine. A second picture shows the routed
 partition with its row of six banks (in the same folder). Both pictures are
 made by the flow's picture scripts (`make pool-final`, `make cluster-final`) and scaled down.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries run R13's records. Run R13 built the
-layout of both levels from a clean checkout of commit d38c3e0 and redid the
-top's final stage at commit 4f5e331, which changes only that stage and the
-pending list; the commits after 4f5e331 change only records and documents.
-Both levels are signed off, the partition in the clean-checkout run and the
-top after its final stage was redone:
+Release 1.0 is commit 30b0890. Run R14 built it from a clean checkout with
+one `make signoff`, which laid out both levels to GDS, signed off the
+partition and then the top, and passed every project script:
 
     SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -34,6 +31,8 @@ allows nothing open) pass on both levels of the same build:
     SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The commits after 30b0890 carry R14's records.
+
 What this release does not cover, or covers only as an estimate:
 
 - `BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
@@ -43,9 +42,6 @@ What this release does not cover, or covers only as an estimate:
   power and drop, are estimates.
 - Sign-off's DRC ran on a sample of windows (58 of 288 for the partition, 256
   of 1,280 for the top), as it does for every block of this size.
-- The top's final stage of R13 was redone on the build of the clean-checkout
-  run after a change to that stage alone (see the R13 record); the partition's
-  build and sign-off are those of the clean-checkout run.
 - The partition's static drop is 0.72% on VDD against its 0.75% share, 0.03
   points from its limit; a later layout of the partition could use that up.
 - Sign-off's mutant check passes on both levels but names surviving mutants
@@ -53,9 +49,9 @@ What this release does not cover, or covers only as an estimate:
   slot allocator, a bank's update port and a clock gate; they still want
   better tests.
 
-To rebuild the release from a clean checkout (in R13a, `make signoff` took 2
-hours 2 minutes on 15 cores up to the top's sign-off verdict; the partition's
-release run took 34 minutes, and the top's 2 hours beside another run):
+To rebuild the release from a clean checkout of 30b0890 (in R14, `make
+signoff` took 2 hours 15 minutes on 15 cores; the partition's release run took
+61 minutes beside the top's layout, and the top's 81 minutes):
 
     make signoff                      # both levels to GDS, sign-off, project scripts
     signoff run signoff/cluster.toml --release --out build/release/cluster
@@ -65,26 +61,24 @@ release run took 34 minutes, and the top's 2 hours beside another run):
 
 ## Targets and results
 
-Figures come from the runs named; the run records are in `runs/`. R13 is one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit d38c3e0
-(R13a), which signed off the partition, and the top's final stage redone on
-that build at commit 4f5e331 with the top's sign-off and the project's scripts
-after it (R13b). Paths into the bank macros rest on their typical-only views
-with a 10% derate, so their slack is an estimate.
+Figures come from the runs named; the run records are in `runs/`. R14 is one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 30b0890,
+and its layout and figures equal those of R13. Paths into the bank macros rest
+on their typical-only views with a 10% derate, so their slack is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +25.2 ps, hold +11.3 ps (FF); top: setup +36.5 ps, hold +5.9 ps (FF), at sign-off | R13 |
-| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R13 |
-| Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on both levels | R13 |
-| Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | R13 (bench) |
-| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | R13 (bench) |
-| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.6 ps of the mean at SS; flat over the four copies on the routed top: 20.8 ps from the mean, spread 32.2 ps (SS) | R13 |
-| Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R13 |
-| Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.72% VDD (5.05 mV), 0.67% VSS (4.71 mV); top 1.09% VDD (7.65 mV), 1.12% VSS (7.83 mV); together 1.81% VDD, 1.79% VSS | R13 |
-| Plain channels | at most 12 um | 11.88 um | R13 |
-| Outline | partition at most 26,700 um2, top 127,400 um2 | 26,671 um2 and 127,373 um2 | R13 |
-| Cells | about 126,000 | 136,911 synthesized (4 x 28,969 + 21,035); 37,809 placed per partition, 40,678 in the top | R13 |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | partition: setup +25.2 ps, hold +11.3 ps (FF); top: setup +36.5 ps, hold +5.9 ps (FF), at sign-off | R14 |
+| Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R14 |
+| Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on both levels | R14 |
+| Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | R14 (bench) |
+| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | R14 (bench) |
+| Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.6 ps of the mean at SS; flat over the four copies on the routed top: 20.8 ps from the mean, spread 32.2 ps (SS) | R14 |
+| Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R14 |
+| Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.72% VDD (5.05 mV), 0.67% VSS (4.71 mV); top 1.09% VDD (7.65 mV), 1.12% VSS (7.83 mV); together 1.81% VDD, 1.79% VSS | R14 |
+| Plain channels | at most 12 um | 11.88 um | R14 |
+| Outline | partition at most 26,700 um2, top 127,400 um2 | 26,671 um2 and 127,373 um2 | R14 |
+| Cells | about 126,000 | 136,911 synthesized (4 x 28,969 + 21,035); 37,809 placed per partition, 40,678 in the top | R14 |
 | SRAMs | 37 at 8 banks | 29 at BANKS = 6 | R01 |
 
 The project's own scripts (`make signoff-scripts`) measure what sign-off does
@@ -92,21 +86,20 @@ not. Each is shown failing on a bad case in `tests/cases`.
 
 | Script | Limit | Measured | Run |
 |---|---|---|---|
-| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +35.9 ps (func SS), hold +11.3 ps (FF); shift setup +6.26 ns | R13 |
-| Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 20.8 ps, spread 32.2 ps (SS); 22.8 ps, 34.2 ps (FF) | R13 |
-| Partition port budgets, four placements | met | least setup margin +43.8 ps (R0), +36.9 ps (MY), +28.9 ps (MX), +38.0 ps (R180); least hold margin +23.3 ps | R13 |
-| Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops; top with partitions: 20 chains, 32,947 flops; 0 errors | R13 |
-| Four-state simulation after reset | no unknown control output | 0 unknown samples in 3,000 cycles | R13 |
-| SLVT share | at most 28% | 4.8% partition, 11.3% top, 6.2% together | R13 |
-| Partition starting utilization, channels | 53%, at most 12 um | 52.98%, 11.88 um | R13 |
+| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +35.9 ps (func SS), hold +11.3 ps (FF); shift setup +6.26 ns | R14 |
+| Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 20.8 ps, spread 32.2 ps (SS); 22.8 ps, 34.2 ps (FF) | R14 |
+| Partition port budgets, four placements | met | least setup margin +43.8 ps (R0), +36.9 ps (MY), +28.9 ps (MX), +38.0 ps (R180); least hold margin +23.3 ps | R14 |
+| Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops; top with partitions: 20 chains, 32,947 flops; 0 errors | R14 |
+| Four-state simulation after reset | no unknown control output | 0 unknown samples in 3,000 cycles | R14 |
+| SLVT share | at most 28% | 4.8% partition, 11.3% top, 6.2% together | R14 |
+| Partition starting utilization, channels | 53%, at most 12 um | 52.98%, 11.88 um | R14 |
 
 ## Status
 
-Both levels are signed off, and every project script passes on the same
-build (run R13). The verdict lines are in the release section above; the
-R13 record gives the whole account, including R13a's first top run, which
-failed on one bare input port (`cfg_in_valid`) and on a pending row that its
-own fix had made stale. `signoff/pending` is empty.
+Both levels are signed off in one `make signoff` from a clean checkout (run
+R14), every project script passes on the same build, and both levels pass
+sign-off's release bars. The verdict lines are in the release section above,
+and the R14 record gives the account. `signoff/pending` is empty.
 
 The rest of the state at this commit:
 
@@ -116,15 +109,9 @@ The rest of the state at this commit:
   11.88 um.
 - The full-size RTL of both levels passes all eleven runs of the
   self-checking testbench (sign-off's bench check, 14 items).
-- R12's open DRC item (rule M4.W.3) is closed: the M4-to-M5 vias on the
-  memories' supply pins, at both levels, have their M4 pads cut back to their
-  cuts.
-- R12's missed port budget is closed: the top's budget repair now reads
-  output pins as flat timing does, and every budget holds in all four
-  placements.
 - `make model` passes (three models, no error) and each of the 14 hazard runs
-  fails as intended (R13 record).
-- `make handoff-check` reads back every hand-off view of R13 without a fault.
+  fails as intended (R13 record; the models and the RTL are unchanged since).
+- `make handoff-check` reads back every hand-off view of R14 without a fault.
 - In CI the bench, its coverage and mutants, the partition through placement,
   equivalence and the early constraint checks pass.
 
