@@ -1383,6 +1383,22 @@ module pool_tb;
     run_until_commits(2);
     run_until_idle();
 
+    // a write, a bad opcode and a bad bank, each completing into an empty buffer while completions are held back
+    for (int kind = 0; kind < 3; kind++) begin
+      cpl_stall = 1'b1;
+      case (kind)
+        0: push_bank(pair_of(1, 2), WRITE_INSERT);
+        1: push_plan(PLAN_RAW, 0, 0, 9);
+        default: push_plan(PLAN_RAW, 0, 0, BANKS < BANK_SLOTS ? OPCODE_WRITE : 12);
+      endcase
+      do
+        step();
+      while (offer != null || plans.size() > 0 || cfg_cpl_valid !== 1'b1);
+      run(3);
+      cpl_stall = 1'b0;
+      run_until_idle();
+    end
+
     // epoch 2 drains at the next commit, whatever strobes it took before it became next
     push_spread(60);
     push_commit();
