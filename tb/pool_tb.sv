@@ -1114,14 +1114,15 @@ module pool_tb;
     run(40);
   endtask
 
-  // DR-6 and the retire case: a burst into one bank while the retire runs, then a bank held for I cycles at a time.
+  // DR-6 and the retire case: a burst into one bank while the retire runs, then a bank held for I cycles at a time,
+  // then short batches that write every bank while their retires run.
   task automatic test_dr6();
     int burst = pair_of(2, BANKS > 5 ? 5 : BANKS - 1);
     int held = pair_of(3, BANKS > 6 ? 6 : BANKS - 1);
     int start;
     int widest;
     real placed;
-    step_limit = 3000;
+    step_limit = 7000;
     reset_pool(8);
     start_traffic(90);
     spread_exclude = burst;
@@ -1161,6 +1162,19 @@ module pool_tb;
     set_lookup_mode(LOOKUP_RUNS);
     push_commit();
     run_until_commits(2);
+    run_until_idle();
+
+    // Short batches whose writes go to every bank while the retire walks the bitmap. With no packets in
+    // flight each epoch drains S + 3 cycles after its commit, and the banks stay nearly empty, so the
+    // words that the retire reads are the ones that the banks allocate from.
+    packet_rate = 0;
+    late_at_change = 1'b0;
+    spread_exclude = -1;
+    repeat (16) begin
+      push_spread(240);
+      push_commit();
+    end
+    run_until_commits(18);
     run_until_idle();
   endtask
 
