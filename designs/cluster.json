@@ -58,6 +58,7 @@
       "+test=dr3_full_bank",
       "+test=dr4_reuse",
       "+test=dr6_one_bank",
+      "+test=bank_fill",
       "+test=dr7_reset_commit",
       "+test=reset_uncounted",
       "+test=busy_runs",

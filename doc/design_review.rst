@@ -161,7 +161,7 @@ protocol model and the pipeline model are the two Murphi models that
        word empty, summary zero, no refill in flight).
      - None
      - Changed for exact no-slot detection.
-     - ``dr3_full_bank``; pipeline model
+     - ``dr3_full_bank``, ``bank_fill``; pipeline model
    * - C4. Trusted packet counts
      - SR-1, and DR-7.
      - Serious

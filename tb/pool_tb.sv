@@ -1178,6 +1178,23 @@ module pool_tb;
     run_until_idle();
   endtask
 
+  // Every bank filled alone under busy lookups, so that its inserts wait in the window while the allocator
+  // prepares its next slots, and one insert more finds no slot. Every slot of every bank is then looked up.
+  task automatic test_bank_fill();
+    step_limit = 14000;
+    reset_pool(8);
+    start_traffic(90);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      for (int bank = 0; bank < BANKS; bank++)
+        repeat (SLOTS + 1)
+          push_bank(pair_of(cluster, bank), WRITE_INSERT);
+    run_until_idle();
+    if (model.no_slot_completions != CLUSTERS * BANKS)
+      error($sformatf("%0d no-slot completions, expected %0d", model.no_slot_completions, CLUSTERS * BANKS));
+    commit_now();
+    sweep_current();
+  endtask
+
   // DR-7: reset with packets of epoch 0 in flight, so that their end strobes hide new packets, then commit at once.
   task automatic test_dr7();
     step_limit = 2400;
@@ -1460,6 +1477,7 @@ module pool_tb;
       "dr3_full_bank": test_dr3();
       "dr4_reuse": test_dr4();
       "dr6_one_bank": test_dr6();
+      "bank_fill": test_bank_fill();
       "dr7_reset_commit": test_dr7();
       "reset_uncounted": test_reset_uncounted();
       "busy_runs": test_busy_runs();
