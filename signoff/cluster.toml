@@ -20,6 +20,13 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
 
+# Cases that the top never causes: lookups and operations that meet at one edge, and a reset
+# while the write port carries a write.
+[[extra_bench]]
+top = "cluster_tb"
+files = ["tb/cluster_tb.sv"]
+plusargs = ["+test=meet", "+test=reset_write", "+test=traffic +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cluster_func.sdc", "constraints/scan_off.sdc"]
