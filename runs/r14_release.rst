@@ -84,6 +84,14 @@ in 6 minutes, for example::
    HANDOFF LEF cluster.lef: cluster 174.528 x 152.820 um, 1370 signal pins, supply pins VDD VSS, 11 obstructions on LVTN LVTP M1 M2 M3 M4 M5 RVTN RVTP SLVTN SLVTP
    HANDOFF SDC pool_func.sdc on pool.v: clock clk 888 ps, read without warnings, every endpoint constrained
 
+Protocol models
+---------------
+
+``make model`` on the same checkout ended with exit 0, with the state counts
+of R13: epochs 1,692,345 states (122 s), engine 2,062,921 (75 s), engine with
+a window of three 1,477,924 (61 s). The hazard runs were not repeated; the
+models are unchanged since R13, whose record gives them.
+
 Times
 -----
 
@@ -104,8 +112,6 @@ Not run or not judged
 
 - Sign-off's DRC ran on a sample of windows, as it does for every run of a
   block this size (58 of 288 for the partition, 256 of 1,280 for the top).
-- ``make model`` was not run again: the protocol models and the RTL are those
-  of R13, whose record gives its result.
 - Sign-off's mutant check passed with six surviving mutants over both levels,
   named in the README. Tests added after this release catch some of them;
   they change no design file and do not alter this build.

@@ -31,7 +31,10 @@ allows nothing open) pass on both levels of the same build:
     SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The commits after 30b0890 carry R14's records.
+The commits after 30b0890 carry R14's records and add tests only: three
+testbench runs made longer, one new run, and a bench of the partition at its
+own ports in the partition's sign-off configuration. They change no design,
+constraint or layout file.
 
 What this release does not cover, or covers only as an estimate:
 
@@ -44,10 +47,9 @@ What this release does not cover, or covers only as an estimate:
   of 1,280 for the top), as it does for every block of this size.
 - The partition's static drop is 0.72% on VDD against its 0.75% share, 0.03
   points from its limit; a later layout of the partition could use that up.
-- Sign-off's mutant check passes on both levels but names surviving mutants
-  in the completion buffer, the retire sequencer, the write scheduler, the
-  slot allocator, a bank's update port and a clock gate; they still want
-  better tests.
+- Sign-off's mutant check passes on both levels of the release but names six
+  surviving mutants. The tests added after the release catch five of them;
+  the one left, in the write scheduler, is described under Status.
 
 To rebuild the release from a clean checkout of 30b0890 (in R14, `make
 signoff` took 2 hours 15 minutes on 15 cores; the partition's release run took
@@ -107,10 +109,30 @@ The rest of the state at this commit:
   die 399.11 x 319.14 um, partitions 174.53 x 152.82 um with a core of
   172.37 x 143.10 um at 53% starting utilization, spine 50.06 um, channels
   11.88 um.
-- The full-size RTL of both levels passes all eleven runs of the
-  self-checking testbench (sign-off's bench check, 14 items).
-- `make model` passes (three models, no error) and each of the 14 hazard runs
-  fails as intended (R13 record; the models and the RTL are unchanged since).
+- The full-size RTL of both levels passes all twelve runs of the
+  self-checking testbench (sign-off's bench check, 15 items). The partition
+  also has a bench at its own ports (three runs: lookups that meet a plane
+  copy or a write at one edge, a reset while a write is on the port, random
+  traffic with resets). Sign-off runs it in the partition's coverage and
+  mutant checks, but not at a release.
+- Sign-off's mutant check at commit 02ef076 catches 30 of 30 drawn mutants
+  on the partition and on the top, and 20 of 20 and 19 of 20 in control logic
+  (the top's in CI, the partition's in a run of the function checks alone).
+  Without the partition bench, as at a release, the partition's figure is 28
+  of 30 (93.3%), since its two survivors show only at its own ports. The
+  survivor of the top is in the write scheduler: a commit that no longer
+  waits for a write in flight takes effect two cycles earlier, at the edge at
+  which the last write reaches the planes. No lookup can tell, since the first lookup
+  that can carry the new epoch reads the planes four edges later, and the
+  interface states no commit latency that a test could hold it to.
+- The partition bench found three cases that the interface leaves open, and
+  accepts either outcome there: a retire read and a plane update at one edge
+  (the free set before or after the update), a write that meets a lookup of
+  the same word (old or new contents), and a clear-only write that meets a
+  lookup (whether it takes the memory).
+- `make model` passes on the release (three models, no error, R14 record), and
+  each of the 14 hazard runs fails as intended (R13 record; the models are
+  unchanged since).
 - `make handoff-check` reads back every hand-off view of R14 without a fault.
 - In CI the bench, its coverage and mutants, the partition through placement,
   equivalence and the early constraint checks pass.
