@@ -52,15 +52,26 @@ set_dont_use [list \
     DHL* DLL*]
 
 # DESIGN
-# A hardened partition is a black box in the levels above it.
+# A hardened partition is a black box in the levels above it. A configuration other than
+# the release names its cells by macros, which SYNTH_DEFINES sets, and its partition cell
+# in SYNTH_PARTITIONS.
 set partitions {cluster}
+if {[info exists ::env(SYNTH_PARTITIONS)]} {
+    set partitions $::env(SYNTH_PARTITIONS)
+}
 set boxes {}
 foreach partition $partitions {
     if {$partition ne $top} {
         lappend boxes -blackbox $partition
     }
 }
-read_rtl -top $top {*}$boxes $rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$boxes {*}$defines $rtl_files
 
 # The register policy keeps every register of the RTL under its name, and the registers
 # are stored uninverted, so the equivalence and RTL checks can pair them.
