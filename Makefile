@@ -1,5 +1,12 @@
-BUILD_DIR = build
 SIGNOFF = signoff
+SIGNOFF_RUNS = build/signoff
+
+# CONFIGURATIONS
+# Release 1.0 is built by default. CONFIGURATION=b8 builds the eight-bank derivative
+# instead, with its own file list, cell names and build folder; the -b8 targets below
+# call the same rules that way.
+CONFIGURATION ?= release
+include mk/config_$(CONFIGURATION).mk
 
 include tools/tools.mk
 include flow/flow.mk
@@ -15,11 +22,13 @@ help:
 	@echo "make model       the protocol models (needs rumur)"
 	@echo "make early       sign-off's early checks on both levels"
 	@echo "make signoff     every level from a clean checkout to GDS, and its sign-off"
+	@echo "make bench-b8    the eight-bank derivative's testbench, through sign-off's bench check"
+	@echo "make signoff-b8  the eight-bank derivative from a clean checkout to GDS, and its sign-off"
 
 # TESTBENCH
 .PHONY: bench
 bench:
-	$(SIGNOFF) run signoff/pool.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/pool.bench
+	$(SIGNOFF) run signoff/$(POOL).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$(POOL).bench
 
 # PROTOCOL MODELS
 .PHONY: model
@@ -31,23 +40,27 @@ model:
 early: early-cluster early-pool
 
 early-cluster: $(CLUSTER_RESULTS)/placed.def
-	$(SIGNOFF) run signoff/cluster.toml --early $< --out $(BUILD_DIR)/signoff/cluster.early
+	$(SIGNOFF) run signoff/$(CLUSTER).toml --early $< --out $(BUILD_DIR)/signoff/$(CLUSTER).early
 
-early-pool: $(SYNTH_DIR)/pool/pool.v
-	$(SIGNOFF) run signoff/pool.toml --early $< --out $(BUILD_DIR)/signoff/pool.early
+early-pool: $(SYNTH_DIR)/$(POOL)/$(POOL).v
+	$(SIGNOFF) run signoff/$(POOL).toml --early $< --out $(BUILD_DIR)/signoff/$(POOL).early
 
 # CI
 # What every landing runs: the testbench, its coverage (since the RTL freeze) and its
 # mutants through sign-off, the partition through placement with its gates, the
 # equivalence of its placed netlist with the RTL, sign-off's early checks on both levels
-# and the floorplan check.
+# and the floorplan check. The eight-bank derivative adds its testbench alone, since its
+# layout would take CI past its time.
 CI_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-bench ci-layout
-ci: ci-bench ci-layout
+.PHONY: ci ci-bench ci-layout ci-bench-b8
+ci: ci-bench ci-layout ci-bench-b8
 
 ci-bench:
-	$(SIGNOFF) run signoff/pool.toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/pool.ci
+	$(SIGNOFF) run signoff/$(POOL).toml --only $(CI_CHECKS) -j 8 --out $(BUILD_DIR)/signoff/$(POOL).ci
+
+ci-bench-b8:
+	$(MAKE) CONFIGURATION=b8 bench
 
 ci-layout:
 	$(MAKE) cluster-gp
@@ -71,10 +84,19 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
 signoff-cluster: cluster-gds cluster-views
-	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(CLUSTER).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-pool: pool-gds pool-views signoff-cluster
-	$(SIGNOFF) run signoff/pool.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(POOL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# EIGHT-BANK DERIVATIVE
+# The same rules with the derivative's configuration. make signoff stays the release's.
+.PHONY: bench-b8 signoff-b8
+bench-b8:
+	$(MAKE) CONFIGURATION=b8 bench
+
+signoff-b8:
+	$(MAKE) CONFIGURATION=b8 signoff
 
 # HAND-OFF
 # The views of both levels, and a read-back of each view by the tool that takes it in. The

@@ -1,5 +1,4 @@
-BUILD_DIR ?= build
-RTL_FILES ?= rtl/pool_pkg.sv $(filter-out rtl/pool_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES = $(shell cat $(RTL_LIST))
 
 # SYNTHESIS
 SYNTH_DIR = $(BUILD_DIR)/synth
@@ -7,32 +6,34 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 # A level is synthesized into a folder of its own, and its results replace the last ones
 # only when the netlist differs, so that the layout behind it runs again for a change of
 # logic and not for a file touched elsewhere in the RTL.
+# $(1) is the cell and $(2) the level, whose constraints serve every configuration.
 define synthesize
 	rm -rf $(@D)/next
 	mkdir -p $(@D)/next
-	$(SYNTH) $(1) $(@D)/next constraints/$(1)_func.sdc $(RTL_FILES) > $(@D)/next/synth.log 2>&1 || { tail -20 $(@D)/next/synth.log; exit 1; }
+	SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_PARTITIONS=$(CLUSTER) \
+		$(SYNTH) $(1) $(@D)/next constraints/$(2)_func.sdc $(RTL_FILES) > $(@D)/next/synth.log 2>&1 || { tail -20 $(@D)/next/synth.log; exit 1; }
 	if cmp -s $(@D)/next/$(1).v $@; then echo "$(1): netlist unchanged"; else cp -a $(@D)/next/. $(@D)/; fi
 	rm -rf $(@D)/next
 endef
 
-$(SYNTH_DIR)/cluster/cluster.v: $(RTL_FILES) constraints/cluster_func.sdc $(SYNTH_SCRIPT)
-	$(call synthesize,cluster)
+$(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v: $(RTL_LIST) $(RTL_FILES) constraints/cluster_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,$(CLUSTER),cluster)
 
-$(SYNTH_DIR)/pool/pool.v: $(RTL_FILES) constraints/pool_func.sdc $(SYNTH_SCRIPT)
-	$(call synthesize,pool)
+$(SYNTH_DIR)/$(POOL)/$(POOL).v: $(RTL_LIST) $(RTL_FILES) constraints/pool_func.sdc $(SYNTH_SCRIPT)
+	$(call synthesize,$(POOL),pool)
 
 .PHONY: synth-cluster synth-pool
-synth-cluster: $(SYNTH_DIR)/cluster/cluster.v
-synth-pool: $(SYNTH_DIR)/pool/pool.v
+synth-cluster: $(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v
+synth-pool: $(SYNTH_DIR)/$(POOL)/$(POOL).v
 
 # CLUSTER LAYOUT
 # Each stage keeps its database in the flow's results folder, and a stage runs again only
 # when its input or its own scripts changed. The stock Makefile's do- targets run a stage
 # without looking at dependencies, so the dependencies live here.
-CLUSTER_WORK = $(abspath $(BUILD_DIR))/flow/cluster
-CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/cluster/base
-CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/cluster/base
-CLUSTER_CONFIG = $(abspath flow/cluster/config.mk)
+CLUSTER_WORK = $(abspath $(BUILD_DIR))/flow/$(CLUSTER)
+CLUSTER_RESULTS = $(CLUSTER_WORK)/results/asap7/$(CLUSTER)/base
+CLUSTER_REPORTS = $(CLUSTER_WORK)/reports/asap7/$(CLUSTER)/base
+CLUSTER_CONFIG = $(abspath flow/$(CLUSTER)/config.mk)
 FLOW_SCRIPTS = flow/scripts
 
 # The platform's list is replaced whole on the command line, since the platform sets it
@@ -43,12 +44,12 @@ CLUSTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/cluster/cluster.v) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v) \
 	DONT_USE_CELLS="$(CLUSTER_DONT_USE)"
 
-$(CLUSTER_RESULTS)/1_synth.odb: $(SYNTH_DIR)/cluster/cluster.v constraints/cluster_func.sdc $(CLUSTER_CONFIG)
+$(CLUSTER_RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v constraints/cluster_func.sdc $(CLUSTER_CONFIG)
 	mkdir -p $(@D)
-	cp $(SYNTH_DIR)/cluster/cluster.v $(@D)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v $(@D)/1_2_yosys.v
 	cp constraints/cluster_func.sdc $(@D)/1_2_yosys.sdc
 	$(CLUSTER_FLOW) do-1_synth
 
@@ -94,7 +95,7 @@ $(CLUSTER_REPORTS)/6_routed_timing.rpt: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SC
 	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/routed_reports.tcl) RUN_LOG_NAME_STEM=6_routed_reports
 	test -s $@
 
-$(BUILD_DIR)/flow/cluster_final.png: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/layout_image.tcl
+$(BUILD_DIR)/flow/$(CLUSTER)_final.png: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/layout_image.tcl
 	LEFS="$(CLUSTER_LEFS)" DEF=$< IMAGE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/layout_image.tcl
 
@@ -102,50 +103,49 @@ $(BUILD_DIR)/flow/cluster_final.png: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIP
 # The top reads the partition as an abstract and one timing view a corner. Each view is
 # written in a session with its own corner alone, from the functional SDC without its
 # driving cells.
-CLUSTER_HANDOFF = $(abspath $(BUILD_DIR))/handoff/cluster
+CLUSTER_HANDOFF = $(abspath $(BUILD_DIR))/handoff/$(CLUSTER)
 CLUSTER_VIEW_FLOW = $(CLUSTER_FLOW) HANDOFF_DIR=$(CLUSTER_HANDOFF) \
-	VIEW_SDC=$(CLUSTER_HANDOFF)/cluster_views.sdc
+	VIEW_SDC=$(CLUSTER_HANDOFF)/$(CLUSTER)_views.sdc
 
-$(CLUSTER_HANDOFF)/cluster_views.sdc: constraints/cluster_func.sdc $(FLOW_SCRIPTS)/view_constraints.tcl
+$(CLUSTER_HANDOFF)/$(CLUSTER)_views.sdc: constraints/cluster_func.sdc $(FLOW_SCRIPTS)/view_constraints.tcl
 	mkdir -p $(@D)
 	tclsh $(FLOW_SCRIPTS)/view_constraints.tcl $< $@
 
-$(CLUSTER_HANDOFF)/cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_HANDOFF)/cluster_views.sdc \
+$(CLUSTER_HANDOFF)/$(CLUSTER)_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_HANDOFF)/$(CLUSTER)_views.sdc \
 		$(FLOW_SCRIPTS)/cluster_timing_view.tcl
 	$(CLUSTER_VIEW_FLOW) VIEW_CORNER=$* run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/cluster_timing_view.tcl) \
 		RUN_LOG_NAME_STEM=7_view_$*
-	test -s $@ && test -s $(@D)/cluster_$*.spef
+	test -s $@ && test -s $(@D)/$(CLUSTER)_$*.spef
 
-$(CLUSTER_HANDOFF)/cluster.lef: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/cluster_abstract.tcl
+$(CLUSTER_HANDOFF)/$(CLUSTER).lef: $(CLUSTER_RESULTS)/6_final.def $(FLOW_SCRIPTS)/cluster_abstract.tcl
 	mkdir -p $(@D)
 	$(CLUSTER_VIEW_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/cluster_abstract.tcl) \
 		RUN_LOG_NAME_STEM=7_abstract
-	test -s $@ && test -s $(@D)/cluster.v
+	test -s $@ && test -s $(@D)/$(CLUSTER).v
 
-$(CLUSTER_HANDOFF)/cluster.gds: $(CLUSTER_RESULTS)/6_final.gds
+$(CLUSTER_HANDOFF)/$(CLUSTER).gds: $(CLUSTER_RESULTS)/6_final.gds
 	cp $< $@
 
 # The session of the abstract also writes the netlist, and the session of each timing view
 # the SPEF of its corner.
-$(CLUSTER_HANDOFF)/cluster.v: | $(CLUSTER_HANDOFF)/cluster.lef
+$(CLUSTER_HANDOFF)/$(CLUSTER).v: | $(CLUSTER_HANDOFF)/$(CLUSTER).lef
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
-$(CLUSTER_HANDOFF)/cluster_%.spef: | $(CLUSTER_HANDOFF)/cluster_%.lib
+$(CLUSTER_HANDOFF)/$(CLUSTER)_%.spef: | $(CLUSTER_HANDOFF)/$(CLUSTER)_%.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
 # The slow session also writes the mean clock arrival over the partition's registers, which
 # the top's budget repair counts from.
-$(CLUSTER_HANDOFF)/cluster_slow_tree.txt: | $(CLUSTER_HANDOFF)/cluster_slow.lib
+$(CLUSTER_HANDOFF)/$(CLUSTER)_slow_tree.txt: | $(CLUSTER_HANDOFF)/$(CLUSTER)_slow.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
 # One SDC a mode, named like the constraints
-$(CLUSTER_HANDOFF)/cluster_%.sdc: constraints/cluster_%.sdc
+$(CLUSTER_HANDOFF)/$(CLUSTER)_%.sdc: constraints/cluster_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-CLUSTER_VIEWS = $(addprefix $(CLUSTER_HANDOFF)/,cluster.lef cluster_slow.lib cluster_fast.lib \
-	cluster_typical.lib cluster.gds cluster.v cluster_slow.spef cluster_fast.spef cluster_typical.spef \
-	cluster_func.sdc cluster_shift.sdc)
+CLUSTER_VIEWS = $(addprefix $(CLUSTER_HANDOFF)/$(CLUSTER),.lef _slow.lib _fast.lib _typical.lib .gds .v \
+	_slow.spef _fast.spef _typical.spef _func.sdc _shift.sdc)
 
 # The placed layout as DEF, for sign-off's early run and the pictures, and its timing at
 # both corners.
@@ -156,7 +156,7 @@ CLUSTER_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
-$(BUILD_DIR)/flow/cluster_placed.png: $(CLUSTER_RESULTS)/placed.def $(FLOW_SCRIPTS)/layout_image.tcl
+$(BUILD_DIR)/flow/$(CLUSTER)_placed.png: $(CLUSTER_RESULTS)/placed.def $(FLOW_SCRIPTS)/layout_image.tcl
 	LEFS="$(CLUSTER_LEFS)" DEF=$< IMAGE=$@ \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/layout_image.tcl
 
@@ -169,7 +169,7 @@ cluster-route-trial: $(CLUSTER_RESULTS)/3_place.odb
 # of a bad input, which it must refuse.
 .PHONY: cluster-check-floorplan cluster-check-floorplan-cases
 cluster-check-floorplan: $(CLUSTER_RESULTS)/placed.def
-	DEF=$< CONFIG=flow/cluster/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$< CONFIG=flow/$(CLUSTER)/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 cluster-check-floorplan-cases: $(CLUSTER_RESULTS)/placed.def
 	tests/cases/floorplan_bank_r90.sh $<
@@ -181,11 +181,11 @@ cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 cluster-gp: $(CLUSTER_RESULTS)/3_3_place_gp.odb
 cluster-place: $(CLUSTER_RESULTS)/3_place.odb
 cluster-placed-def: $(CLUSTER_RESULTS)/placed.def
-cluster-picture: $(BUILD_DIR)/flow/cluster_placed.png
+cluster-picture: $(BUILD_DIR)/flow/$(CLUSTER)_placed.png
 cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 cluster-grt: $(CLUSTER_RESULTS)/5_1_grt.odb
 cluster-route: $(CLUSTER_RESULTS)/5_2_route.odb
-cluster-final: $(CLUSTER_REPORTS)/6_routed_timing.rpt $(BUILD_DIR)/flow/cluster_final.png
+cluster-final: $(CLUSTER_REPORTS)/6_routed_timing.rpt $(BUILD_DIR)/flow/$(CLUSTER)_final.png
 cluster-gds: $(CLUSTER_RESULTS)/6_final.gds
 cluster-views: $(CLUSTER_VIEWS)
 

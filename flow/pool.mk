@@ -1,20 +1,20 @@
 # TOP LAYOUT
 # The top runs the stock flow like the partition, one stage at a time, with the partition
 # as a hardened block.
-POOL_WORK = $(abspath $(BUILD_DIR))/flow/pool
-POOL_RESULTS = $(POOL_WORK)/results/asap7/pool/base
-POOL_REPORTS = $(POOL_WORK)/reports/asap7/pool/base
-POOL_CONFIG = $(abspath flow/pool/config.mk)
-POOL_PICTURE = $(abspath $(BUILD_DIR))/flow/pool_placed.png
-POOL_FINAL_PICTURE = $(abspath $(BUILD_DIR))/flow/pool_final.png
+POOL_WORK = $(abspath $(BUILD_DIR))/flow/$(POOL)
+POOL_RESULTS = $(POOL_WORK)/results/asap7/$(POOL)/base
+POOL_REPORTS = $(POOL_WORK)/reports/asap7/$(POOL)/base
+POOL_CONFIG = $(abspath flow/$(POOL)/config.mk)
+POOL_PICTURE = $(abspath $(BUILD_DIR))/flow/$(POOL)_placed.png
+POOL_FINAL_PICTURE = $(abspath $(BUILD_DIR))/flow/$(POOL)_final.png
 
 # The partition's hand-off views (abstract and one timing view a corner) and its GDS. A
 # copy of the views elsewhere can stand in with POOL_PARTITION_VIEWS=FOLDER, so that the
 # top does not wait for a partition run in progress.
 POOL_PARTITION_VIEWS ?= $(CLUSTER_HANDOFF)
 POOL_PARTITION_GDS ?= $(CLUSTER_RESULTS)/6_final.gds
-POOL_PARTITION_FILES = $(addprefix $(POOL_PARTITION_VIEWS)/,cluster.lef cluster_slow.lib \
-	cluster_fast.lib cluster_typical.lib cluster_slow_tree.txt)
+POOL_PARTITION_FILES = $(addprefix $(POOL_PARTITION_VIEWS)/$(CLUSTER),.lef _slow.lib _fast.lib _typical.lib \
+	_slow_tree.txt)
 
 # The platform's list is replaced whole on the command line, as for the partition.
 POOL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
@@ -22,16 +22,17 @@ POOL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 POOL_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(POOL_CONFIG) WORK_HOME=$(POOL_WORK) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
-	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/pool/pool.v) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(POOL)/$(POOL).v) \
 	DONT_USE_CELLS="$(POOL_DONT_USE)" LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
-	POOL_PARTITION_VIEWS=$(POOL_PARTITION_VIEWS) POOL_PARTITION_GDS=$(POOL_PARTITION_GDS)
+	POOL_PARTITION_VIEWS=$(POOL_PARTITION_VIEWS) POOL_PARTITION_GDS=$(POOL_PARTITION_GDS) \
+	POOL_PARTITION_CELL=$(CLUSTER)
 
 # SYNTHESIS AND FLOORPLAN
 # The stage's constraints are the functional SDC with the flow-only lines behind it.
-$(POOL_RESULTS)/1_synth.odb: $(SYNTH_DIR)/pool/pool.v constraints/pool_func.sdc constraints/pool_flow.sdc \
+$(POOL_RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(POOL)/$(POOL).v constraints/pool_func.sdc constraints/pool_flow.sdc \
 		$(POOL_CONFIG) $(POOL_PARTITION_FILES)
 	mkdir -p $(@D)
-	cp $(SYNTH_DIR)/pool/pool.v $(@D)/1_2_yosys.v
+	cp $(SYNTH_DIR)/$(POOL)/$(POOL).v $(@D)/1_2_yosys.v
 	cat constraints/pool_func.sdc constraints/pool_flow.sdc > $(@D)/1_2_yosys.sdc
 	$(POOL_FLOW) do-1_synth
 
@@ -81,48 +82,48 @@ $(POOL_REPORTS)/6_routed_timing.rpt: $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)
 # top and the four copies with their parasitics.
 $(POOL_REPORTS)/6_flat_arrival.rpt: $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)/pool_flat_arrival.tcl
 	$(POOL_FLOW) TOP_NETLIST=$(POOL_RESULTS)/6_final.v TOP_SPEF=$(POOL_RESULTS)/6_final.spef \
-		PARTITION_NETLIST=$(POOL_PARTITION_VIEWS)/cluster.v \
-		PARTITION_SLOW_SPEF=$(POOL_PARTITION_VIEWS)/cluster_slow.spef \
-		PARTITION_FAST_SPEF=$(POOL_PARTITION_VIEWS)/cluster_fast.spef FLAT_REPORT=$@ \
+		PARTITION_NETLIST=$(POOL_PARTITION_VIEWS)/$(CLUSTER).v \
+		PARTITION_SLOW_SPEF=$(POOL_PARTITION_VIEWS)/$(CLUSTER)_slow.spef \
+		PARTITION_FAST_SPEF=$(POOL_PARTITION_VIEWS)/$(CLUSTER)_fast.spef FLAT_REPORT=$@ \
 		run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/pool_flat_arrival.tcl) RUN_LOG_NAME_STEM=6_flat_arrival
 	test -s $@
 
 # HAND-OFF VIEWS
 # Abstract, netlist, one timing view and one SPEF a corner, each corner in a session of
 # its own, from the functional SDC without its driving cells.
-POOL_HANDOFF = $(abspath $(BUILD_DIR))/handoff/pool
-POOL_VIEW_FLOW = $(POOL_FLOW) HANDOFF_DIR=$(POOL_HANDOFF) VIEW_SDC=$(POOL_HANDOFF)/pool_views.sdc
+POOL_HANDOFF = $(abspath $(BUILD_DIR))/handoff/$(POOL)
+POOL_VIEW_FLOW = $(POOL_FLOW) HANDOFF_DIR=$(POOL_HANDOFF) VIEW_SDC=$(POOL_HANDOFF)/$(POOL)_views.sdc
 
-$(POOL_HANDOFF)/pool_views.sdc: constraints/pool_func.sdc $(FLOW_SCRIPTS)/view_constraints.tcl
+$(POOL_HANDOFF)/$(POOL)_views.sdc: constraints/pool_func.sdc $(FLOW_SCRIPTS)/view_constraints.tcl
 	mkdir -p $(@D)
 	tclsh $(FLOW_SCRIPTS)/view_constraints.tcl $< $@
 
-$(POOL_HANDOFF)/pool_%.lib: $(POOL_RESULTS)/6_final.def $(POOL_HANDOFF)/pool_views.sdc \
+$(POOL_HANDOFF)/$(POOL)_%.lib: $(POOL_RESULTS)/6_final.def $(POOL_HANDOFF)/$(POOL)_views.sdc \
 		$(FLOW_SCRIPTS)/pool_timing_view.tcl
 	$(POOL_VIEW_FLOW) VIEW_CORNER=$* run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/pool_timing_view.tcl) \
 		RUN_LOG_NAME_STEM=7_view_$*
-	test -s $@ && test -s $(@D)/pool_$*.spef
+	test -s $@ && test -s $(@D)/$(POOL)_$*.spef
 
-$(POOL_HANDOFF)/pool.lef: $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)/pool_abstract.tcl
+$(POOL_HANDOFF)/$(POOL).lef: $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)/pool_abstract.tcl
 	mkdir -p $(@D)
 	$(POOL_VIEW_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/pool_abstract.tcl) RUN_LOG_NAME_STEM=7_abstract
-	test -s $@ && test -s $(@D)/pool.v
+	test -s $@ && test -s $(@D)/$(POOL).v
 
-$(POOL_HANDOFF)/pool.gds: $(POOL_RESULTS)/6_final.gds
+$(POOL_HANDOFF)/$(POOL).gds: $(POOL_RESULTS)/6_final.gds
 	cp $< $@
 
-$(POOL_HANDOFF)/pool.v: | $(POOL_HANDOFF)/pool.lef
+$(POOL_HANDOFF)/$(POOL).v: | $(POOL_HANDOFF)/$(POOL).lef
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
-$(POOL_HANDOFF)/pool_%.spef: | $(POOL_HANDOFF)/pool_%.lib
+$(POOL_HANDOFF)/$(POOL)_%.spef: | $(POOL_HANDOFF)/$(POOL)_%.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
-$(POOL_HANDOFF)/pool_%.sdc: constraints/pool_%.sdc
+$(POOL_HANDOFF)/$(POOL)_%.sdc: constraints/pool_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-POOL_VIEWS = $(addprefix $(POOL_HANDOFF)/,pool.lef pool_slow.lib pool_fast.lib pool_typical.lib \
-	pool.gds pool.v pool_slow.spef pool_fast.spef pool_typical.spef pool_func.sdc pool_shift.sdc)
+POOL_VIEWS = $(addprefix $(POOL_HANDOFF)/$(POOL),.lef _slow.lib _fast.lib _typical.lib .gds .v \
+	_slow.spef _fast.spef _typical.spef _func.sdc _shift.sdc)
 
 # PICTURES
 # The placed layout as DEF, its timing and congestion, and a picture; the final layout
@@ -131,7 +132,7 @@ $(POOL_RESULTS)/placed.def: $(POOL_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/pool_rep
 	$(POOL_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/pool_reports.tcl) RUN_LOG_NAME_STEM=3_pool_reports
 
 POOL_DRAW = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	PARTITION_LEF=$(POOL_PARTITION_VIEWS)/cluster.lef openroad -no_splash -exit $(FLOW_SCRIPTS)/pool_picture.tcl
+	PARTITION_LEF=$(POOL_PARTITION_VIEWS)/$(CLUSTER).lef openroad -no_splash -exit $(FLOW_SCRIPTS)/pool_picture.tcl
 
 $(POOL_PICTURE): $(POOL_RESULTS)/placed.def $(FLOW_SCRIPTS)/pool_picture.tcl
 	DEF=$< PICTURE=$@ $(POOL_DRAW) > $(POOL_WORK)/picture.log 2>&1 || { tail -20 $(POOL_WORK)/picture.log; exit 1; }

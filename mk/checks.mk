@@ -21,11 +21,11 @@ $(GATE_CASES): case_work = $(GATE_CASE_WORK)/$(basename $(notdir $@))
 $(GATE_CASES): case_check = $(word 2,$(subst _, ,$(basename $(notdir $@))))
 $(GATE_CASES):
 	rm -rf $(case_work)
-	mkdir -p $(case_work)/results/asap7/cluster/base $(case_work)/logs/asap7/cluster/base
-	cp $(CLUSTER_RESULTS)/3_3_place_gp.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(case_work)/results/asap7/cluster/base/
-	cp $(CLUSTER_WORK)/logs/asap7/cluster/base/[123]_*.log $(case_work)/logs/asap7/cluster/base/
+	mkdir -p $(case_work)/results/asap7/$(CLUSTER)/base $(case_work)/logs/asap7/$(CLUSTER)/base
+	cp $(CLUSTER_RESULTS)/3_3_place_gp.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(case_work)/results/asap7/$(CLUSTER)/base/
+	cp $(CLUSTER_WORK)/logs/asap7/$(CLUSTER)/base/[123]_*.log $(case_work)/logs/asap7/$(CLUSTER)/base/
 	$(CLUSTER_FLOW) WORK_HOME=$(case_work) run RUN_SCRIPT=$(abspath $@) RUN_LOG_NAME_STEM=case > /dev/null
 	if $(CLUSTER_FLOW) WORK_HOME=$(case_work) run RUN_SCRIPT=$(GATE_GP_SCRIPT) RUN_LOG_NAME_STEM=gate_gp > /dev/null; then \
 		echo "$@: the gate passed a spoilt layout"; exit 1; fi
-	grep '^GATE' $(case_work)/logs/asap7/cluster/base/gate_gp.log
-	grep -q '^GATE $(case_check):' $(case_work)/logs/asap7/cluster/base/gate_gp.log
+	grep '^GATE' $(case_work)/logs/asap7/$(CLUSTER)/base/gate_gp.log
+	grep -q '^GATE $(case_check):' $(case_work)/logs/asap7/$(CLUSTER)/base/gate_gp.log

@@ -29,7 +29,7 @@ handoff_session = mkdir -p $(HANDOFF_CHECK_DIR); \
 # $(1) is the level and $(2) the corner. The top links the partition through its timing
 # view of the same corner.
 handoff_libs = $(call corner_libs,$(KIT_CORNER_$(2))) $(MACRO_LIBS) \
-	$(if $(filter pool,$(1)),$(CLUSTER_HANDOFF)/cluster_$(2).lib)
+	$(if $(filter $(POOL),$(1)),$(CLUSTER_HANDOFF)/$(CLUSTER)_$(2).lib)
 
 handoff_level = $(word 1,$(subst -, ,$(1)))
 handoff_variant = $(word 2,$(subst -, ,$(1)))
@@ -38,7 +38,7 @@ HANDOFF_LIBS = $(foreach corner,SS FF TT,$(call corner_libs,$(corner)))
 
 handoff_checks = handoff-check-abstract-$(1) handoff-check-gds-$(1) \
 	$(HANDOFF_CORNERS:%=handoff-check-spef-$(1)-%) $(HANDOFF_MODES:%=handoff-check-sdc-$(1)-%)
-HANDOFF_CHECKS = $(call handoff_checks,cluster) $(call handoff_checks,pool)
+HANDOFF_CHECKS = $(call handoff_checks,$(CLUSTER)) $(call handoff_checks,$(POOL))
 
 # ABSTRACT AND TIMING VIEWS
 $(filter handoff-check-abstract-%,$(HANDOFF_CHECKS)): handoff-check-abstract-%:
@@ -47,8 +47,8 @@ $(filter handoff-check-abstract-%,$(HANDOFF_CHECKS)): handoff-check-abstract-%:
 		$(HANDOFF_TIMER) $(FLOW_SCRIPTS)/handoff_abstract.tcl)
 
 # GDS
-handoff-check-gds-pool: PARTITION_GDS = VIEW_PARTITION=cluster VIEW_PARTITION_COUNT=4 \
-	VIEW_PARTITION_LEF=$(CLUSTER_HANDOFF)/cluster.lef
+handoff-check-gds-$(POOL): PARTITION_GDS = VIEW_PARTITION=$(CLUSTER) VIEW_PARTITION_COUNT=4 \
+	VIEW_PARTITION_LEF=$(CLUSTER_HANDOFF)/$(CLUSTER).lef
 
 $(filter handoff-check-gds-%,$(HANDOFF_CHECKS)): handoff-check-gds-%:
 	@$(call handoff_session,$*_gds,VIEW_CELL=$* VIEW_GDS=$(HANDOFF_DIR)/$*/$*.gds VIEW_LEF=$(HANDOFF_DIR)/$*/$*.lef \
@@ -73,5 +73,5 @@ $(filter handoff-check-sdc-%,$(HANDOFF_CHECKS)): handoff-check-sdc-%: $(HANDOFF_
 		$(HANDOFF_STA) $(FLOW_SCRIPTS)/handoff_netlist.tcl)
 
 .PHONY: handoff-check-cluster handoff-check-pool $(HANDOFF_CHECKS)
-handoff-check-cluster: $(call handoff_checks,cluster)
-handoff-check-pool: $(call handoff_checks,pool)
+handoff-check-cluster: $(call handoff_checks,$(CLUSTER))
+handoff-check-pool: $(call handoff_checks,$(POOL))

@@ -7,9 +7,10 @@ KIT_LIB_DIR = $(KIT_DIR)/lib/NLDM
 KIT_LEF_DIR = $(KIT_DIR)/lef
 KIT_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
 
-# Each level's final netlist, DEF and extracted parasitics, as its sign-off run wrote them.
-CLUSTER_SIGNOFF ?= $(BUILD_DIR)/signoff/cluster
-POOL_SIGNOFF ?= $(BUILD_DIR)/signoff/pool
+# Each level's final netlist, DEF and extracted parasitics, as its sign-off run wrote them
+# into its own folder under build/signoff.
+CLUSTER_SIGNOFF ?= $(SIGNOFF_RUNS)/$(CLUSTER)
+POOL_SIGNOFF ?= $(SIGNOFF_RUNS)/$(POOL)
 CLUSTER_FINAL = $(CLUSTER_SIGNOFF)/layout/final.v
 POOL_FINAL = $(POOL_SIGNOFF)/layout/final.v
 POOL_FINAL_DEF = $(POOL_SIGNOFF)/layout/final.def
@@ -42,11 +43,12 @@ $(CHECKS_DIR)/liberty/%.lib: $(KIT_LIB_DIR)/%.lib
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_CELLS = $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_SIM = $(SIM) $(SIM_TOP) xcheck_tb $(SIM_NO_TIMING) $(wildcard macros/*.sv) $(SIM_LIBRARY) $(XCHECK_CELLS) tb/xcheck_tb.sv
+XCHECK_DEFINES = $(addprefix $(SIM_DEFINE),$(RTL_DEFINES))
 
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(XCHECK_SIM) $(RTL_FILES) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
+	$(XCHECK_SIM) $(XCHECK_DEFINES) $(RTL_FILES) > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; \
 		grep 'FIGURE\|XCHECK' $(XCHECK_DIR)/xcheck.log; \
 		test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -76,13 +78,13 @@ scan_shift = $(SIM) $(SIM_TOP) scan_shift_tb $(SIM_NO_TIMING) $(SIM_DEFINE)SCAN_
 .PHONY: scan-shift-cluster scan-shift-pool
 scan-shift-cluster: $(SCAN_MODELS) $(call corner_libs,TT)
 	mkdir -p $(SCAN_DIR)
-	$(call scan_walk,cluster,$(CLUSTER_FINAL),$(CLUSTER_RESULTS)/scan_chains.txt,$(SCAN_DIR))
-	$(call scan_shift,cluster,$(CLUSTER_FINAL),$(SCAN_DIR))
+	$(call scan_walk,$(CLUSTER),$(CLUSTER_FINAL),$(CLUSTER_RESULTS)/scan_chains.txt,$(SCAN_DIR))
+	$(call scan_shift,$(CLUSTER),$(CLUSTER_FINAL),$(SCAN_DIR))
 
 scan-shift-pool: $(SCAN_MODELS) $(call corner_libs,TT)
 	mkdir -p $(SCAN_DIR)
-	$(call scan_walk,pool,$(POOL_FINAL) $(CLUSTER_FINAL),$(POOL_RESULTS)/scan_chains.txt,$(SCAN_DIR))
-	$(call scan_shift,pool,$(POOL_FINAL) $(CLUSTER_FINAL),$(SCAN_DIR))
+	$(call scan_walk,$(POOL),$(POOL_FINAL) $(CLUSTER_FINAL),$(POOL_RESULTS)/scan_chains.txt,$(SCAN_DIR))
+	$(call scan_shift,$(POOL),$(POOL_FINAL) $(CLUSTER_FINAL),$(SCAN_DIR))
 
 # FLAT TIMING
 # One session a mode and corner over the top's netlist with the four partitions linked in,
@@ -105,9 +107,9 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 # $(1) is MODE_CORNER, $(2) the partition's SPEF and $(3) the folder.
 flat_session = FLAT_MODE=$(call flat_mode,$(1)) FLAT_CORNER=$(call flat_corner,$(1)) \
 	FLAT_LIBS="$(call corner_libs,$(call flat_corner,$(1))) $(MACRO_LIBS)" \
-	FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$(1)))" FLAT_TOP=pool FLAT_TOP_NETLIST=$(POOL_FINAL) \
+	FLAT_SDC="$(FLAT_SDC_$(call flat_mode,$(1)))" FLAT_TOP=$(POOL) FLAT_TOP_NETLIST=$(POOL_FINAL) \
 	FLAT_TOP_SPEF=$(POOL_SIGNOFF)/parasitics/$(call flat_corner,$(1)).spef \
-	FLAT_PARTITION=cluster FLAT_PARTITION_NETLIST=$(CLUSTER_FINAL) \
+	FLAT_PARTITION=$(CLUSTER) FLAT_PARTITION_NETLIST=$(CLUSTER_FINAL) \
 	FLAT_PARTITION_SPEF=$(2) FLAT_PARTITION_SDC=constraints/cluster_func.sdc \
 	FLAT_INSTANCES="$(PARTITIONS)" FLAT_OUT=$(3) $(LAYOUT) scripts/flat_timing.tcl
 
@@ -126,14 +128,14 @@ clock-arrival: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
 	tclsh scripts/clock_arrival.tcl $(FLAT_DIR)/func_SS_registers.tsv $(FLAT_DIR)/func_FF_registers.tsv
 
 port-budgets: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
-	tclsh scripts/port_budgets.tcl $(FLAT_DIR) $(POOL_FINAL_DEF)
+	tclsh scripts/port_budgets.tcl $(FLAT_DIR) $(POOL_FINAL_DEF) $(CLUSTER)
 
 # LAYOUT TARGETS
 # The partition's floorplan database is the router's own, so the script runs there.
 # $(1) is the top's DEF and $(2) the log.
-layout_check = PARTITION=cluster PARTITION_NETLIST=$(CLUSTER_FINAL) \
-	PARTITION_FLOORPLAN=$(CLUSTER_RESULTS)/2_floorplan.odb PARTITION_LEF=$(CLUSTER_HANDOFF)/cluster.lef \
-	TOP=pool TOP_NETLIST=$(POOL_FINAL) TOP_DEF=$(1) $(LAYOUT) scripts/layout_targets.tcl > $(2) 2>&1; \
+layout_check = PARTITION=$(CLUSTER) PARTITION_NETLIST=$(CLUSTER_FINAL) \
+	PARTITION_FLOORPLAN=$(CLUSTER_RESULTS)/2_floorplan.odb PARTITION_LEF=$(CLUSTER_HANDOFF)/$(CLUSTER).lef \
+	TOP=$(POOL) TOP_NETLIST=$(POOL_FINAL) TOP_DEF=$(1) $(LAYOUT) scripts/layout_targets.tcl > $(2) 2>&1; \
 	status=$$?; grep -v '^read \|^generated-by\|^\[INFO' $(2); \
 	test $$status -eq 0 && grep -q '^LAYOUT TARGETS PASS' $(2)
 
@@ -163,19 +165,19 @@ xcheck-case:
 scan-case-unclocked: $(SCAN_MODELS) $(call corner_libs,TT)
 	rm -rf $(CASE_DIR)/scan_unclocked
 	mkdir -p $(CASE_DIR)/scan_unclocked
-	tests/cases/scan_flop_unclocked.sh $(CLUSTER_FINAL) $(CASE_DIR)/scan_unclocked/cluster.v
-	$(call scan_walk,cluster,$(CASE_DIR)/scan_unclocked/cluster.v,,$(CASE_DIR)/scan_unclocked)
-	if { $(call scan_shift,cluster,$(CASE_DIR)/scan_unclocked/cluster.v,$(CASE_DIR)/scan_unclocked); }; then \
+	tests/cases/scan_flop_unclocked.sh $(CLUSTER_FINAL) $(CASE_DIR)/scan_unclocked/$(CLUSTER).v
+	$(call scan_walk,$(CLUSTER),$(CASE_DIR)/scan_unclocked/$(CLUSTER).v,,$(CASE_DIR)/scan_unclocked)
+	if { $(call scan_shift,$(CLUSTER),$(CASE_DIR)/scan_unclocked/$(CLUSTER).v,$(CASE_DIR)/scan_unclocked); }; then \
 		echo "$@: the shift passed a chain with an unclocked flop"; exit 1; fi
-	grep -q 'SCAN SHIFT FAIL' $(CASE_DIR)/scan_unclocked/cluster_shift.log
+	grep -q 'SCAN SHIFT FAIL' $(CASE_DIR)/scan_unclocked/$(CLUSTER)_shift.log
 
 scan-case-cut: $(call corner_libs,TT)
 	rm -rf $(CASE_DIR)/scan_cut
 	mkdir -p $(CASE_DIR)/scan_cut
-	tests/cases/scan_chain_cut.sh $(CLUSTER_FINAL) $(CASE_DIR)/scan_cut/cluster.v
-	if { $(call scan_walk,cluster,$(CASE_DIR)/scan_cut/cluster.v,,$(CASE_DIR)/scan_cut); }; then \
+	tests/cases/scan_chain_cut.sh $(CLUSTER_FINAL) $(CASE_DIR)/scan_cut/$(CLUSTER).v
+	if { $(call scan_walk,$(CLUSTER),$(CASE_DIR)/scan_cut/$(CLUSTER).v,,$(CASE_DIR)/scan_cut); }; then \
 		echo "$@: the walk passed a cut chain"; exit 1; fi
-	grep -q '^SCAN FAIL: chain [0-9]* reaches 0 scan inputs' $(CASE_DIR)/scan_cut/cluster_chains.log
+	grep -q '^SCAN FAIL: chain [0-9]* reaches 0 scan inputs' $(CASE_DIR)/scan_cut/$(CLUSTER)_chains.log
 
 flat-timing-case: $(FLAT_INPUTS) $(call corner_libs,SS)
 	rm -rf $(CASE_DIR)/flat
@@ -203,7 +205,7 @@ port-budgets-case: $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log
 	cp $(FLAT_DIR)/func_*.tsv $(CASE_DIR)/port_budgets/
 	tests/cases/port_budgets_tight_request.sh $(FLAT_DIR)/func_SS_budgets.sdc \
 		$(CASE_DIR)/port_budgets/func_SS_budgets.sdc
-	if tclsh scripts/port_budgets.tcl $(CASE_DIR)/port_budgets $(POOL_FINAL_DEF) \
+	if tclsh scripts/port_budgets.tcl $(CASE_DIR)/port_budgets $(POOL_FINAL_DEF) $(CLUSTER) \
 		> $(CASE_DIR)/port_budgets/check.log 2>&1; then \
 		echo "$@: the port-budget check passed 100 ps on the request inputs"; exit 1; fi
 	grep '^PORT BUDGETS\|setup: least' $(CASE_DIR)/port_budgets/check.log

@@ -1,5 +1,13 @@
 // Cluster partition with BANKS table banks, their valid planes and the lookup crossbars.
-module cluster
+
+// CELL NAME
+// The eight-bank derivative names its cells by these macros, so that its views never
+// carry a release cell's name.
+`ifndef CLUSTER_CELL
+`define CLUSTER_CELL cluster
+`endif
+
+module `CLUSTER_CELL
   import pool_pkg::*;
 (
   input  logic clk,

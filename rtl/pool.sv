@@ -1,5 +1,16 @@
 // Shared table-memory pool: four cluster partitions, the update engine and the spine.
-module pool
+
+// CELL NAMES
+// The eight-bank derivative names its cells by these macros, so that its views never
+// carry a release cell's name.
+`ifndef CLUSTER_CELL
+`define CLUSTER_CELL cluster
+`endif
+`ifndef POOL_CELL
+`define POOL_CELL pool
+`endif
+
+module `POOL_CELL
   import pool_pkg::*;
 (
   input  logic clk,
@@ -205,7 +216,7 @@ module pool
   // verilator lint_on UNUSEDSIGNAL
 
   // NW
-  cluster u_cluster0 (
+  `CLUSTER_CELL u_cluster0 (
     .clk            (clk),
     .rst_n          (cluster_rst_n[0]),
     .req_valid      (north_req_valid[0*PORTS +: PORTS]),
@@ -239,7 +250,7 @@ module pool
   );
 
   // NE
-  cluster u_cluster1 (
+  `CLUSTER_CELL u_cluster1 (
     .clk            (clk),
     .rst_n          (cluster_rst_n[1]),
     .req_valid      (north_req_valid[1*PORTS +: PORTS]),
@@ -273,7 +284,7 @@ module pool
   );
 
   // SW
-  cluster u_cluster2 (
+  `CLUSTER_CELL u_cluster2 (
     .clk            (clk),
     .rst_n          (cluster_rst_n[2]),
     .req_valid      (south_req_valid[0*PORTS +: PORTS]),
@@ -307,7 +318,7 @@ module pool
   );
 
   // SE
-  cluster u_cluster3 (
+  `CLUSTER_CELL u_cluster3 (
     .clk            (clk),
     .rst_n          (cluster_rst_n[3]),
     .req_valid      (south_req_valid[1*PORTS +: PORTS]),

@@ -3,9 +3,9 @@ proc fail {text} {
     exit 1
 }
 
-lassign $argv flat_dir top_def
-if {$flat_dir eq "" || $top_def eq ""} {
-    fail "usage: tclsh port_budgets.tcl FLAT_DIR TOP_DEF"
+lassign $argv flat_dir top_def partition
+if {$flat_dir eq "" || $top_def eq "" || $partition eq ""} {
+    fail "usage: tclsh port_budgets.tcl FLAT_DIR TOP_DEF PARTITION_CELL"
 }
 foreach file [list $flat_dir/func_SS_budgets.sdc $top_def \
         $flat_dir/func_SS_pins.tsv $flat_dir/func_FF_pins.tsv \
@@ -89,15 +89,15 @@ while {[gets $stream line] >= 0} {
     if {[regexp {^END COMPONENTS} $line]} break
     append statement " $line"
     if {![string match *\;* $line]} continue
-    if {[regexp {^\s*-\s+(\S+)\s+cluster\s.*\+\s+(PLACED|FIXED)\s+\(\s*[-0-9]+\s+[-0-9]+\s*\)\s+(\S+)} \
-            $statement -> instance status orientation]} {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED)\s+\(\s*[-0-9]+\s+[-0-9]+\s*\)\s+(\S+)} \
+            $statement -> instance master status orientation] && $master eq $partition} {
         dict set placement $instance [dict get $orientations $orientation]
     }
     set statement ""
 }
 close $stream
 if {![info exists placement]} {
-    fail "$top_def places no cluster partition"
+    fail "$top_def places no $partition partition"
 }
 
 # MARGINS

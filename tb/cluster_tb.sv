@@ -1,4 +1,8 @@
 // Self-checking testbench of one cluster partition at its own ports.
+`ifndef CLUSTER_CELL
+`define CLUSTER_CELL cluster
+`endif
+
 module cluster_tb;
 
   timeunit 1ns;
@@ -49,7 +53,7 @@ module cluster_tb;
   logic [CLUSTER_CHAINS-1:0] scan_in = '0;
   logic [CLUSTER_CHAINS-1:0] scan_out;
 
-  cluster dut (
+  `CLUSTER_CELL dut (
     .clk(clk),
     .rst_n(drive.rst_n),
     .req_valid(drive.req_valid),

@@ -1,4 +1,8 @@
 // Self-checking top-level testbench of the pool against its reference model.
+`ifndef POOL_CELL
+`define POOL_CELL pool
+`endif
+
 module pool_tb;
 
   timeunit 1ns;
@@ -66,7 +70,7 @@ module pool_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  pool dut (
+  `POOL_CELL dut (
     .clk(clk),
     .rst_n(rst_n),
     .proc0_req(req[0]),

@@ -1,4 +1,8 @@
 // Four-state run of the pool from unknown inputs, which no control output may follow after reset.
+`ifndef POOL_CELL
+`define POOL_CELL pool
+`endif
+
 module xcheck_tb;
 
   timeunit 1ns;
@@ -37,7 +41,7 @@ module xcheck_tb;
     end
   end
 
-  pool dut (
+  `POOL_CELL dut (
     .clk(clk),
     .rst_n(rst_n),
     .proc0_req(req[0]),

@@ -2,7 +2,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Every layer that the partition uses is blocked whole over it, so the top routes over
 # it on M6 and M7 alone.
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/cluster.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
 
 # NETLIST
 # Taps, fill and decaps carry no logic and stay out.
@@ -16,4 +16,4 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/cluster.v
+write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).v

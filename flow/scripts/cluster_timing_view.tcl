@@ -18,7 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files differ only by the
 # session that wrote them.
-set spef $::env(HANDOFF_DIR)/cluster_$corner.spef
+set spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -26,8 +26,8 @@ read_spef $spef
 
 # VIEW
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name cluster_$corner -cell_name cluster \
-    $::env(HANDOFF_DIR)/cluster_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+    $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # MEAN CLOCK ARRIVAL
 # The port budgets count from the mean clock arrival over the partition's registers, while
@@ -45,7 +45,7 @@ if {$corner eq "slow"} {
     if {![llength $early]} {
         error "no register of the partition is clocked"
     }
-    set stream [open $::env(HANDOFF_DIR)/cluster_slow_tree.txt w]
+    set stream [open $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_slow_tree.txt w]
     puts $stream "clock_slew_ps [get_property [get_ports clk] slew_max]"
     puts $stream "registers [llength $early]"
     puts $stream "early_mean_ps [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]"

@@ -1,7 +1,7 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Every layer that the top uses is blocked whole over it.
-write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/pool.lef
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).lef
 
 # NETLIST
 # Taps, fill and decaps carry no logic and stay out.
@@ -15,4 +15,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/pool.v
+write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/$::env(DESIGN_NAME).v

@@ -55,8 +55,8 @@ proc interface_registers {} {
 proc clock_gaps {} {
   set partition_pin [get_pins u_cluster0/clk]
   set libraries [dict create \
-    slow [lsearch -inline -glob $::env(SLOW_LIB_FILES) */cluster_slow.lib] \
-    fast [lsearch -inline -glob $::env(FAST_LIB_FILES) */cluster_fast.lib]]
+    slow [lsearch -inline -glob $::env(SLOW_LIB_FILES) */$::env(POOL_PARTITION_CELL)_slow.lib] \
+    fast [lsearch -inline -glob $::env(FAST_LIB_FILES) */$::env(POOL_PARTITION_CELL)_fast.lib]]
   set result {}
   foreach corner {slow fast} {
     set slew [get_property $partition_pin slew_max]

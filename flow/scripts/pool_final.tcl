@@ -103,7 +103,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_budgets.spef
 }
 set period [get_property [get_clocks clk] period]
-set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */cluster_slow.lib]
+set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */$::env(POOL_PARTITION_CELL)_slow.lib]
 
 # The budgets count from the mean clock arrival over a partition's registers. The
 # partition's slow session wrote its mean tree; the view's tree at that session's clock
@@ -111,7 +111,7 @@ set library [lsearch -inline -glob $::env(SLOW_LIB_FILES) */cluster_slow.lib]
 # required time is that of its latest transition, as flat timing reads it (R12 took the
 # latest arrival and the least slack, of either transition, and read an output pin at
 # least 19 ps better here than flat).
-set stream [open [file join [file dirname $library] cluster_slow_tree.txt]]
+set stream [open [file join [file dirname $library] $::env(POOL_PARTITION_CELL)_slow_tree.txt]]
 set tree [dict create {*}[read $stream]]
 close $stream
 foreach key {clock_slew_ps early_mean_ps late_mean_ps} {

@@ -8,7 +8,7 @@ define_corners slow fast
 foreach corner {slow fast} {
   set key [string toupper $corner]_LIB_FILES
   foreach library $::env($key) {
-    if {![string match */cluster_*.lib $library]} {
+    if {![string match */$::env(POOL_PARTITION_CELL)_*.lib $library]} {
       read_liberty -corner $corner $library
     }
   }
@@ -17,14 +17,14 @@ foreach corner {slow fast} {
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
-  if {![string match */cluster.lef $lef]} {
+  if {![string match */$::env(POOL_PARTITION_CELL).lef $lef]} {
     read_lef $lef
   }
 }
 read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
 read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier pool
+link_design -hier $::env(DESIGN_NAME)
 
 set ::clock_tree_built 1
 read_sdc $::env(POOL_SDC)

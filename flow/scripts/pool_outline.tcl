@@ -9,7 +9,7 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set master [$db findMaster cluster]
+set master [$db findMaster $::env(POOL_PARTITION_CELL)]
 if {$master eq "NULL"} {
   error "no abstract of the cluster partition is loaded"
 }

@@ -7,11 +7,11 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
 # PARTITIONS
-set partitions [get_cells -filter "ref_name == cluster"]
+set partitions [get_cells -filter "ref_name == $::env(POOL_PARTITION_CELL)"]
 if {[llength $partitions] != 4} {
   error "expected 4 cluster partitions, found [llength $partitions]"
 }
-set master [[ord::get_db] findMaster cluster]
+set master [[ord::get_db] findMaster $::env(POOL_PARTITION_CELL)]
 set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
 set spine [expr {$die_width - 2 * $partition_width}]

@@ -114,7 +114,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # do.
 set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-define_pdn_grid -name partitions -macro -cells cluster -voltage_domains CORE -halo $halo
+define_pdn_grid -name partitions -macro -cells $::env(POOL_PARTITION_CELL) -voltage_domains CORE -halo $halo
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # SRAMS

@@ -13,7 +13,7 @@ puts $summary [format "setup total negative slack: %.1f" [total_negative_slack -
 puts $summary [format "hold worst slack: %.1f" [worst_slack -min]]
 
 # Without a timing view the partition is a black box, and no path into it is timed.
-set views [llength [get_lib_cells -quiet */cluster]]
+set views [llength [get_lib_cells -quiet */$::env(POOL_PARTITION_CELL)]]
 puts $summary "partition timing views: [expr {$views ? "loaded" : "none, paths into the partitions are untimed"}]"
 close $summary
 report_checks -path_delay max -group_path_count 40 -format end >> $report

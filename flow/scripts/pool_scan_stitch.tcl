@@ -112,7 +112,7 @@ proc chain_start {name} {
 # scan_out[4c+k].
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cluster"} {
+  if {[[$inst getMaster] getName] eq $::env(POOL_PARTITION_CELL)} {
     lappend partitions [$inst getName]
   }
 }

@@ -18,7 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # PARASITICS
 # The kit has one set of extraction rules, so the three SPEF files differ only by the
 # session that wrote them.
-set spef $::env(HANDOFF_DIR)/pool_$corner.spef
+set spef $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -26,4 +26,5 @@ read_spef $spef
 
 # VIEW
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pool_$corner -cell_name pool $::env(HANDOFF_DIR)/pool_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+    $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
