@@ -165,6 +165,16 @@ $(BUILD_DIR)/flow/$(CLUSTER)_placed.png: $(CLUSTER_RESULTS)/placed.def $(FLOW_SC
 cluster-route-trial: $(CLUSTER_RESULTS)/3_place.odb
 	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/route_trial.tcl) RUN_LOG_NAME_STEM=3_route_trial
 
+# A trial of the bank arrangement on the placed partition: the worst path of each leg of
+# the lookup and write pipeline, and a trial global route with its overflowed gcells by
+# region and as a map. CLUSTER_BANK_ROWS=2 with a CLUSTER_WORK of its own places the
+# banks two high.
+.PHONY: cluster-legs
+cluster-legs: $(CLUSTER_RESULTS)/3_place.odb
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/cluster_legs.tcl) RUN_LOG_NAME_STEM=3_legs
+	python3 $(FLOW_SCRIPTS)/congestion_map.py $(CLUSTER_REPORTS)/3_legs_outline.txt \
+		$(CLUSTER_REPORTS)/3_legs_congestion.rpt $(CLUSTER_WORK)/$(CLUSTER)_congestion.png
+
 # The placed partition against its floorplan and scan targets, and that check's own case
 # of a bad input, which it must refuse.
 .PHONY: cluster-check-floorplan cluster-check-floorplan-cases

@@ -15,17 +15,30 @@ set banks [lsort -dictionary -index 0 $banks]
 # ROW ALONG THE OUTER EDGE
 # The bank's M4 pins lie on the 0.048 um track pitch from its origin, so the row's lower
 # edge stays on that pitch. The left bank of a pair is MY and the right one R0, so their
-# pins face across the channel and neighbouring pairs stand back to back.
+# pins face across the channel and neighbouring pairs stand back to back. With
+# CLUSTER_BANK_ROWS of 2, the second half of the banks stands under the first, so each pin
+# channel serves two pairs.
+set bank_rows 1
+if {[info exists ::env(CLUSTER_BANK_ROWS)]} {
+    set bank_rows $::env(CLUSTER_BANK_ROWS)
+}
+set row_banks [expr {([llength $banks] + $bank_rows - 1) / $bank_rows}]
 set master [[lindex $banks 0 1] getMaster]
 set bank_width [expr {double([$master getWidth]) / $dbu}]
 set bank_height [expr {double([$master getHeight]) / $dbu}]
 set top [expr {double([$core yMax]) / $dbu}]
-set bottom [expr {floor(($top - $bank_height) / 0.048) * 0.048}]
-set x [expr {double([$core xMin]) / $dbu}]
 
 set index 0
 foreach entry $banks {
     set name [lindex $entry 0]
+    if {$index % $row_banks == 0} {
+        if {$index == 0} {
+            set bottom [expr {floor(($top - $bank_height) / 0.048) * 0.048}]
+        } else {
+            set bottom [expr {$bottom - $bank_height}]
+        }
+        set x [expr {double([$core xMin]) / $dbu}]
+    }
     if {$index % 2 == 0} {
         place_macro -macro_name $name -location [list $x $bottom] -orientation MY
         set x [expr {$x + $bank_width + $pin_channel}]
@@ -48,7 +61,7 @@ foreach mterm [$master getMTerms] {
 }
 set mouth_top [expr {$bottom + double($read_top) / $dbu + 2.0}]
 set x [expr {double([$core xMin]) / $dbu + $bank_width}]
-for {set pair 0} {$pair < ([llength $banks] + 1) / 2} {incr pair} {
+for {set pair 0} {$pair < ($row_banks + 1) / 2} {incr pair} {
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x * $dbu)}] [expr {round($bottom * $dbu)}] \
         [expr {round(($x + $pin_channel) * $dbu)}] [expr {round($mouth_top * $dbu)}]]

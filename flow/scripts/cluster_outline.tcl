@@ -44,21 +44,27 @@ if {![llength $banks]} {
 
 # WIDTH
 # The bank row and the gap it leaves at the spine edge set the width, and the
-# utilization target then sets the height.
+# utilization target then sets the height. CLUSTER_BANK_ROWS stacks the banks in more
+# than one row, each as wide as its share of the pairs.
 set pin_channel 14.0
 set spine_gap 30.0
+set bank_rows 1
+if {[info exists ::env(CLUSTER_BANK_ROWS)]} {
+    set bank_rows $::env(CLUSTER_BANK_ROWS)
+}
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set pairs [expr {([llength $banks] + 1) / 2}]
-set row_width [expr {[llength $banks] * $bank_width + $pairs * $pin_channel}]
+set row_banks [expr {([llength $banks] + $bank_rows - 1) / $bank_rows}]
+set pairs [expr {($row_banks + 1) / 2}]
+set row_width [expr {$row_banks * $bank_width + $pairs * $pin_channel}]
 set core_width [expr {ceil(($row_width + $spine_gap) / $site_width) * $site_width}]
 
 # HEIGHT
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-if {$core_height < $bank_height + 20.0} {
+if {$core_height < $bank_rows * $bank_height + 20.0} {
     error "a core $core_height um high leaves too little room below the banks"
 }
 
