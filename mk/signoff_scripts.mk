@@ -17,7 +17,8 @@ POOL_FINAL_DEF = $(POOL_SIGNOFF)/layout/final.def
 PARTITIONS = u_cluster0 u_cluster1 u_cluster2 u_cluster3
 
 .PHONY: signoff-scripts
-signoff-scripts: xcheck scan-shift-cluster scan-shift-pool flat-timing clock-arrival port-budgets layout-targets
+signoff-scripts: xcheck scan-shift-cluster scan-shift-pool flat-timing clock-arrival port-budgets layout-targets \
+	cell-groups
 
 # LIBRARIES
 # The kit's clock gates put a condition on ENA and SE on their clock arc, and OpenSTA drops
@@ -143,6 +144,21 @@ layout_check = PARTITION=$(CLUSTER) PARTITION_NETLIST=$(CLUSTER_FINAL) \
 layout-targets:
 	mkdir -p $(CHECKS_DIR)
 	$(call layout_check,$(POOL_FINAL_DEF),$(CHECKS_DIR)/layout_targets.log)
+
+# CELL GROUPS
+# The cells that layout added to each level, by group, from the final DEF of its sign-off
+# run against the synthesized netlist, and their total against sign-off's own count.
+# $(1) is the sign-off folder, $(2) the synthesized netlist, $(3) further LEFs and $(4) the
+# log.
+cell_groups = LEFS="$(CHECK_LEFS) $(3)" DEF=$(1)/layout/final.def NETLIST=$(2) REPORT=$(1)/report.json \
+	openroad -exit -no_init scripts/cell_groups.tcl > $(4) 2>&1; status=$$?; \
+	grep '^NETLIST\|^REMOVED\|^GROUP\|^TOTAL\|^SIGNOFF\|^CELL GROUPS' $(4); test $$status -eq 0
+
+.PHONY: cell-groups
+cell-groups:
+	mkdir -p $(CHECKS_DIR)
+	$(call cell_groups,$(CLUSTER_SIGNOFF),$(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v,,$(CHECKS_DIR)/$(CLUSTER)_cell_groups.log)
+	$(call cell_groups,$(POOL_SIGNOFF),$(SYNTH_DIR)/$(POOL)/$(POOL).v,$(CLUSTER_HANDOFF)/$(CLUSTER).lef,$(CHECKS_DIR)/$(POOL)_cell_groups.log)
 
 # CASES
 # Each case spoils a copy of one input as its script in tests/cases says, and the check
