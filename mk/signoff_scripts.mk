@@ -165,7 +165,7 @@ cell-groups:
 # must then fail with the message that the case names.
 CASE_DIR = $(CHECKS_DIR)/cases
 SIGNOFF_SCRIPT_CASES = xcheck-case scan-case-unclocked scan-case-cut flat-timing-case \
-	clock-arrival-case port-budgets-case layout-targets-case
+	clock-arrival-case port-budgets-case layout-targets-case cell-groups-case
 
 .PHONY: signoff-script-cases $(SIGNOFF_SCRIPT_CASES)
 signoff-script-cases: $(SIGNOFF_SCRIPT_CASES)
@@ -234,3 +234,14 @@ layout-targets-case:
 	if { $(call layout_check,$(CASE_DIR)/layout/final.def,$(CASE_DIR)/layout/check.log); }; then \
 		echo "$@: the layout check passed channels 5 um too wide"; exit 1; fi
 	grep -q '^LAYOUT TARGETS MISS: a plain channel' $(CASE_DIR)/layout/check.log
+
+# The partition's layout against the top's sign-off count.
+cell-groups-case:
+	rm -rf $(CASE_DIR)/cell_groups
+	mkdir -p $(CASE_DIR)/cell_groups
+	if LEFS="$(CHECK_LEFS)" DEF=$(CLUSTER_SIGNOFF)/layout/final.def NETLIST=$(SYNTH_DIR)/$(CLUSTER)/$(CLUSTER).v \
+		REPORT=$(POOL_SIGNOFF)/report.json openroad -exit -no_init scripts/cell_groups.tcl \
+		> $(CASE_DIR)/cell_groups/check.log 2>&1; then \
+		echo "$@: the groups passed against another level's count"; exit 1; fi
+	grep '^CELL GROUPS' $(CASE_DIR)/cell_groups/check.log
+	grep -q '^CELL GROUPS FAIL: sign-off counts' $(CASE_DIR)/cell_groups/check.log
