@@ -67,8 +67,7 @@
     ],
     "instance": "dut.u_cluster0",
     "defines": {
-      "CLUSTER_CELL": "cluster_b8",
-      "POOL_CELL": "pool_b8"
+      "BANKS_8": "1"
     }
   },
   "spec": "doc/specification.rst",
@@ -93,7 +92,6 @@
     "documents": []
   },
   "defines": {
-    "CLUSTER_CELL": "cluster_b8",
-    "POOL_CELL": "pool_b8"
+    "BANKS_8": "1"
   }
 }

@@ -66,14 +66,13 @@
       "+test=full_banks"
     ],
     "defines": {
-      "CLUSTER_CELL": "cluster_b8",
-      "POOL_CELL": "pool_b8"
+      "BANKS_8": "1"
     }
   },
   "spec": "doc/specification.rst",
   "model": "model/pool_model.sv",
   "macros": [
-    "cluster",
+    "cluster_b8",
     "fakeram_256x128",
     "fakeregfile_64x64",
     "fakeram7_256x32"
@@ -95,7 +94,6 @@
     "documents": []
   },
   "defines": {
-    "CLUSTER_CELL": "cluster_b8",
-    "POOL_CELL": "pool_b8"
+    "BANKS_8": "1"
   }
 }

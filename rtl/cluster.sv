@@ -1,13 +1,13 @@
 // Cluster partition with BANKS table banks, their valid planes and the lookup crossbars.
 
 // CELL NAME
-// The eight-bank derivative names its cells by these macros, so that its views never
-// carry a release cell's name.
-`ifndef CLUSTER_CELL
-`define CLUSTER_CELL cluster
+// The eight-bank derivative (BANKS_8) names its cell apart, so that its views never carry
+// a release cell's name.
+`ifdef BANKS_8
+module cluster_b8
+`else
+module cluster
 `endif
-
-module `CLUSTER_CELL
   import pool_pkg::*;
 (
   input  logic clk,

@@ -1,16 +1,15 @@
 // Shared table-memory pool: four cluster partitions, the update engine and the spine.
 
 // CELL NAMES
-// The eight-bank derivative names its cells by these macros, so that its views never
-// carry a release cell's name.
-`ifndef CLUSTER_CELL
+// The eight-bank derivative (BANKS_8) names its cells apart, so that its views never carry
+// a release cell's name.
+`ifdef BANKS_8
+`define CLUSTER_CELL cluster_b8
+module pool_b8
+`else
 `define CLUSTER_CELL cluster
+module pool
 `endif
-`ifndef POOL_CELL
-`define POOL_CELL pool
-`endif
-
-module `POOL_CELL
   import pool_pkg::*;
 (
   input  logic clk,

@@ -25,7 +25,7 @@ model = ["macros/fakeram7_256x32.sv"]
 [[extra_bench]]
 top = "cluster_tb"
 files = ["tb/cluster_tb.sv"]
-defines = { CLUSTER_CELL = "cluster_b8" }
+defines = { BANKS_8 = "1" }
 plusargs = ["+test=meet", "+test=reset_write", "+test=traffic +seed=1"]
 
 [[mode]]

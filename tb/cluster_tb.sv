@@ -1,8 +1,4 @@
 // Self-checking testbench of one cluster partition at its own ports.
-`ifndef CLUSTER_CELL
-`define CLUSTER_CELL cluster
-`endif
-
 module cluster_tb;
 
   timeunit 1ns;
@@ -53,7 +49,11 @@ module cluster_tb;
   logic [CLUSTER_CHAINS-1:0] scan_in = '0;
   logic [CLUSTER_CHAINS-1:0] scan_out;
 
-  `CLUSTER_CELL dut (
+`ifdef BANKS_8
+  cluster_b8 dut (
+`else
+  cluster dut (
+`endif
     .clk(clk),
     .rst_n(drive.rst_n),
     .req_valid(drive.req_valid),

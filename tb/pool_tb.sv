@@ -1,8 +1,4 @@
 // Self-checking top-level testbench of the pool against its reference model.
-`ifndef POOL_CELL
-`define POOL_CELL pool
-`endif
-
 module pool_tb;
 
   timeunit 1ns;
@@ -70,7 +66,11 @@ module pool_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  `POOL_CELL dut (
+`ifdef BANKS_8
+  pool_b8 dut (
+`else
+  pool dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .proc0_req(req[0]),

@@ -1,8 +1,4 @@
 // Four-state run of the pool from unknown inputs, which no control output may follow after reset.
-`ifndef POOL_CELL
-`define POOL_CELL pool
-`endif
-
 module xcheck_tb;
 
   timeunit 1ns;
@@ -41,7 +37,11 @@ module xcheck_tb;
     end
   end
 
-  `POOL_CELL dut (
+`ifdef BANKS_8
+  pool_b8 dut (
+`else
+  pool dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .proc0_req(req[0]),
