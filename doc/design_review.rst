@@ -191,3 +191,85 @@ protocol model and the pipeline model are the two Murphi models that
      - The lower-numbered port is served, and each higher one gets a miss with
        ``valid`` at 1.
      - ``errors``
+
+Eight-bank derivative
+---------------------
+
+The plan of the derivative (``BANKS`` = 8, cells ``cluster_b8`` and
+``pool_b8``) had a review of its own, by a reviewer who had no part in it and
+read the statement of work, the plan and release 1.0's records. Run names are
+those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-12. One bank row at 8 banks not expected to close
+     - An earlier 8-bank placement reached +58.5 ps with ideal clocks and 3.5%
+       overflow, and the 6-bank partition lost about 80 ps to sign-off. The
+       plan left out the longest leg, from the ``wr_`` register to the far pin
+       channel, and its fallback (banks two high) did not fit its outline.
+     - Serious
+     - The arrangement is chosen by trial placement at 8 banks, judged on the
+       request, write and response legs and on the pin channels, before the
+       outline is fixed.
+     - R15 (one row, two high, and bank regions); R16 (first full pass)
+   * - DR-13. The two configurations could not be built side by side
+     - ``BANKS`` was a local parameter of one package, so an 8-bank build
+       either edited the frozen package or compiled a second one beside it,
+       and both emitted cells named ``cluster`` and ``pool`` of different sizes.
+     - Serious
+     - One package file per configuration in explicit file lists, cells named
+       ``cluster_b8`` and ``pool_b8`` under the ``BANKS_8`` flag, and
+       ``pool_b8`` reading only ``cluster_b8``'s views and run.
+     - R17 (release netlists and final DEFs equal R14's); ``pool_b8``'s levels
+       check in R16
+   * - DR-14. Outline fixed by what the first layout needed
+     - The plan added the derivative's outline only after its first full pass.
+     - Serious
+     - The outline is derived at the first synthesis from the 53% rule and
+       the chosen arrangement, and frozen with the first full pass.
+     - Specification, section Eight-bank derivative; layout targets script
+       on R16
+   * - DR-15. Power re-plan pointed the wrong way
+     - The plan said the straps grow longer. They run north-south, so a wider
+       partition only gets more of them. The partition's exposure is local,
+       at the write-bus drivers atop the pin channels.
+     - Serious
+     - Keep the 10.8 um pitch, feed the pin-channel rows from both ends as in
+       release 1.0, and read the partition's drop there first.
+     - ``cluster_b8``'s static drop in R16, with its worst node
+   * - DR-16. Far bank and cell estimates
+     - The far bank is about 197 um from the spine edge, and the cells about
+       37,000 per partition and 23,000 in the top.
+     - Minor
+     - Fixed in the plan.
+     - R15 (36,712 and 23,457 at synthesis)
+   * - DR-17. Partition power under-estimated
+     - A bank draws its Liberty power on top of its 6 mW in sign-off.
+     - Minor
+     - Fixed in the plan (about 80 mW a partition).
+     - ``cluster_b8``'s sign-off power in R16
+   * - DR-18. ``scan_out`` budget sized for 230 um
+     - The chain outputs of an east copy run about 277 um to the west scan
+       pins, which leaves about +10 ps of the 650 ps budget before repair.
+     - Minor
+     - Derive the budget and the stitch again.
+     - Port budgets script in all four placements on R16
+   * - DR-19. Logic for a bank number of ``BANKS`` or more unreachable
+     - At 8 banks a 3-bit bank number never reaches ``BANKS``.
+     - Minor
+     - Coverage and mutant exclusions with that reason, in the derivative's
+       sign-off configuration only.
+     - ``cluster_b8`` and ``pool_b8`` coverage and mutant checks
+   * - DR-20. Both layouts in CI would pass its 20 minutes
+     - Layout of both configurations in CI.
+     - Minor
+     - CI adds the derivative's testbench only; its layout has its own target
+       (``make signoff-b8``).
+     - CI's time on a clean checkout

@@ -576,6 +576,95 @@ total comes nearest 126,000 cells. The first synthesis (run R01) measured
 is 6. Each bank holds 256 entries, so the pool holds 6,144 entries in 29
 SRAMs. The update rate also falls with fewer banks (see Update rate).
 
+Eight-bank derivative
+---------------------
+
+The derivative is the planned configuration: 8 banks in each cluster, 32 banks
+and 8,192 entries in all, in 37 SRAMs. Its interface, function, clocks, modes,
+pipeline and targets are those above. It is built from the same sources as
+release 1.0, which stays at 6 banks with its own names, folders and layout.
+
+==========  ==============  ==============  =====================================
+Level       Module          Sign-off name   Configuration
+==========  ==============  ==============  =====================================
+Top         ``pool_b8``     ``pool_b8``     ``rtl/b8.f``, ``BANKS`` = 8, 37 SRAMs
+Partition   ``cluster_b8``  ``cluster_b8``  ``rtl/b8.f``, ``BANKS`` = 8
+==========  ==============  ==============  =====================================
+
+- Each configuration has its own package file (``rtl/pool_pkg.sv``,
+  ``rtl/pool_pkg_b8.sv``) in an explicit file list (``rtl/release.f``,
+  ``rtl/b8.f``), so no build compiles both.
+- The ``BANKS_8`` macro, which only the derivative's build and design files
+  set, names its two cells ``cluster_b8`` and ``pool_b8``. The names are
+  written out in the RTL, since sign-off looks a hardened block up by its
+  module name. Views of the two configurations therefore never hold two
+  different cells under one name.
+- ``pool_b8`` reads the views and the sign-off run of ``cluster_b8`` only.
+- The busy vector is 32 bits and the free-slot bitmap (256 x 32) is fully
+  used. A bank number of ``BANKS`` or more cannot occur, so the logic that
+  answers one is unreachable at 8 banks.
+
+Arrangement
+~~~~~~~~~~~
+
+The banks form one row of four pairs along the outer edge, as at 6 banks. It
+was chosen by trial placement against banks stacked two high (run R15). Both
+met the request, write and response legs by over 60 ps at placement, but two
+high overflowed six times as much at global route, mostly at the mouths of
+pin channels that served two pairs, and would have made the partition
+127 x 270 um and the top about 304 x 552 um. Regions that held each bank's
+table logic under its own bank shortened the valid-plane read but overflowed
+the strip under the row, and were dropped.
+
+Outline
+~~~~~~~
+
+The outline was derived at the first synthesis with the floorplan scripts of
+release 1.0, and is frozen with the first full pass (run R16).
+
+==============================  =========================================  ================
+Item                            Derivation                                 Value
+==============================  =========================================  ================
+Bank row                        8 x 16.72 + 4 x 14                         189.76 um
+Core width                      row + 30 um, whole sites                   219.78 um
+Cells with scan flops           36,712 cells at synthesis                  5,970 um2
+Banks                           8 x 16.72 x 84                             11,236 um2
+Core height                     (5,970 + 11,236) / 0.53 / 219.78, rows     147.96 um (52.9%)
+Partition die                   core + 2 x 1.08 wide, + 9.72 high          221.94 x 157.68 um
+Spine                           at least 50 um, pins on track              50.06 um
+Channel                         at most 12 um, pins on track               11.88 um
+Top die                         2 x 221.94 + 50.06, 2 x 157.68 + 11.88      493.94 x 328.32 um
+==============================  =========================================  ================
+
+The partition's die is 34,996 um2 and the top's 162,169 um2. The far pin
+channel is about 197 um from the spine edge, against 150 um at 6 banks.
+
+Pins, grid and budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The spine edge carries 681 pins on M4 (of 3,285 tracks) and 679 on M2 (of
+  4,087), the channel edge 10 on M3, by the floorplan check on the placed
+  partition.
+- The partition's M5 straps keep their 10.8 um pitch. The wider partition only
+  gets more straps of the same length, so the current per strap and the top's
+  drop stay near release 1.0's. The grid script adds a strap pair at each end
+  of a row run between banks that no regular pair serves, which feeds the rows
+  at the top of each pin channel where the write-bus drivers sit.
+- The partition's port budgets are release 1.0's. The chain outputs of an east
+  copy run about 277 um to the west scan pins, against 230 um at 6 banks. The
+  top took 118 ps for 230 um in run R11, so about 142 ps at 277 um, which fits
+  the 165 ps between the 650 ps outside the partition and the top's 485 ps at
+  its pins. The partition's own chain ends used 155 ps of their 211 ps at
+  placement (run R15).
+
+Cells
+~~~~~
+
+The derivative synthesizes to 36,712 cells in each partition and 23,457 in
+the top, 170,305 in all against the statement's 126,000, which is why
+release 1.0 has 6 banks. The cells that layout adds are counted by group in
+the first full pass (run R16).
+
 Protocol models
 ---------------
 

@@ -1,5 +1,5 @@
 R15: bank arrangement of the eight-bank partition
-================================================
+=================================================
 
 The derivative's partition (``cluster_b8``, 36,712 cells at synthesis) was
 placed in two arrangements of its eight banks, each through the flow's
@@ -17,21 +17,21 @@ added.
 
 The legs, from the register that launches to the one that captures:
 
-================================  ==============  ==============
-Worst slack at SS (ps)            One row         Two high
-================================  ==============  ==============
-Request, edge 3 to 4              +165.5          +166.3
-Valid-plane read, edge 4 to 5     +62.6           n/a
-Write, ``wr_`` register to bank   +90.8 (bank 0)  +132.1 (bank 5)
-Response, edge 5 to 6             +126.8          +113.2
-Retire read                       +67.6           n/a
-Whole partition                   +56.1           +55.2
-Global-route overflow             2,298           13,715
-Die over 100%                     6.5%            10.5%
-Overflowed gcells over banks      6               45
-Overflowed gcells in pin channels 3               413
-Overflowed gcells elsewhere       1,730           4,849
-================================  ==============  ==============
+==================================  ===============  ===============
+Worst slack at SS (ps)              One row          Two high
+==================================  ===============  ===============
+Request, edge 3 to 4                +165.5           +166.3
+Valid-plane read, edge 4 to 5       +62.6            n/a
+Write, ``wr_`` register to bank     +90.8 (bank 0)   +132.1 (bank 5)
+Response, edge 5 to 6               +126.8           +113.2
+Retire read                         +67.6            n/a
+Whole partition                     +56.1            +55.2
+Global-route overflow               2,298            13,715
+Die over 100%                       6.5%             10.5%
+Overflowed gcells over banks        6                45
+Overflowed gcells in pin channels   3                413
+Overflowed gcells elsewhere         1,730            4,849
+==================================  ===============  ===============
 
 The plane and retire legs were added to the report after the two-high run,
 which was not repeated. The worst path of the one-row partition is
