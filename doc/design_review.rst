@@ -249,7 +249,7 @@ those of the run table.
        37,000 per partition and 23,000 in the top.
      - Minor
      - Fixed in the plan.
-     - R15 (36,712 and 23,457 at synthesis)
+     - R15 (36,704 and 23,448 cells at synthesis, as sign-off counts them)
    * - DR-17. Partition power under-estimated
      - A bank draws its Liberty power on top of its 6 mW in sign-off.
      - Minor

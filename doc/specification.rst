@@ -627,7 +627,7 @@ Item                            Derivation                                 Value
 ==============================  =========================================  ================
 Bank row                        8 x 16.72 + 4 x 14                         189.76 um
 Core width                      row + 30 um, whole sites                   219.78 um
-Cells with scan flops           36,712 cells at synthesis                  5,970 um2
+Cells with scan flops           36,704 cells at synthesis                  5,970 um2
 Banks                           8 x 16.72 x 84                             11,236 um2
 Core height                     (5,970 + 11,236) / 0.53 / 219.78, rows     147.96 um (52.9%)
 Partition die                   core + 2 x 1.08 wide, + 9.72 high          221.94 x 157.68 um
@@ -660,8 +660,8 @@ Pins, grid and budgets
 Cells
 ~~~~~
 
-The derivative synthesizes to 36,712 cells in each partition and 23,457 in
-the top, 170,305 in all against the statement's 126,000, which is why
+The derivative synthesizes to 36,704 cells in each partition and 23,448 in
+the top, 170,264 in all against the statement's 126,000, which is why
 release 1.0 has 6 banks. The cells that layout adds are counted by group in
 the first full pass (run R16).
 

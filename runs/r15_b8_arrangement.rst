@@ -1,7 +1,7 @@
 R15: bank arrangement of the eight-bank partition
 =================================================
 
-The derivative's partition (``cluster_b8``, 36,712 cells at synthesis) was
+The derivative's partition (``cluster_b8``, 36,704 cells at synthesis) was
 placed in two arrangements of its eight banks, each through the flow's
 placement with scan flops, clock gates, 5% OCV and the setup uncertainty in,
 ideal clocks and placement parasitics. ``make CONFIGURATION=b8 cluster-legs``

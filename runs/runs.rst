@@ -31,6 +31,12 @@ R13a   d38c3e0  pool      sign-off, failed   +36.5      0         +5.6      n/a 
 R13b   4f5e331  pool      sign-off, passed   +36.5      0         +5.9      n/a             0      6,027
 R14    30b0890  cluster   release, passed    +25.2      0         +11.3     n/a             0      5,493
 R14    30b0890  pool      release, passed    +36.5      0         +5.9      n/a             0      6,027
+R15a   1505af7  clus. b8  placement, 1 row   +56.1      0         n/a       2,298 (6.5%)    n/a    n/a
+R15b   1505af7  clus. b8  placement, 2 high  +55.2      0         n/a       13,715 (10.5%)  n/a    n/a
+R15c   1505af7  clus. b8  placement, fenced  +44.1      0         n/a       48,426 (26%)    n/a    n/a
+R16    8c6d297  clus. b8  sign-off, failed   -29.2      -834      +13.0     n/a             0      7,529
+R16    8c6d297  pool b8   sign-off, failed   -13.1      -45       +10.6     n/a             47764  6,652
+R17    8c6d297  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
@@ -64,3 +70,11 @@ R14 is the release run: one ``make signoff`` from a clean checkout of
 30b0890 signed off both levels and passed every project script, the release
 runs of both levels passed on its build, and its layout is byte for byte
 that of R13.
+
+R15 to R17 concern the eight-bank derivative, whose levels are named
+``cluster_b8`` (clus. b8) and ``pool_b8`` (pool b8). R15 placed its
+partition in three arrangements and chose one row of four pairs. R16 is its
+first full pass of both levels to GDS, sign-off and the project scripts,
+not signed off. R17 rebuilt release 1.0's configuration from a clean
+checkout after the derivative's changes, to show its netlists and final DEFs
+unchanged.

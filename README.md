@@ -137,14 +137,65 @@ The rest of the state at this commit:
 - In CI the bench, its coverage and mutants, the partition through placement,
   equivalence and the early constraint checks pass.
 
+## Eight-bank derivative
+
+The derivative is the planned configuration of the statement: 8 banks in
+each cluster, 32 banks and 37 SRAMs, with the same interface, function,
+clocks, modes and targets. It is built from the same sources as release 1.0
+under its own cell names, `cluster_b8` and `pool_b8`, with its own build
+folder (`build/b8`) and sign-off configurations. The commits that add it
+change RTL, scripts and make files that the release shares, but not what the
+release builds: at commit 8c6d297 both levels of the release configuration,
+rebuilt from a clean checkout, gave the synthesized netlists and the final
+DEFs of R14 byte for byte (run R17).
+
+    make bench-b8                     # its testbench through sign-off's bench check (also in CI)
+    make signoff-b8                   # both levels to GDS, their sign-off and the project scripts
+
+Its first full pass (run R16) laid both levels out to GDS and ran sign-off
+and every project script on them. It is not signed off:
+
+    SIGNOFF FAIL cluster_b8 (not signed off): 25 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL pool_b8 (not signed off): 24 passed; failed: drc; open: lvs, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+| Item | `cluster_b8` | `pool_b8` | Run |
+|---|---|---|---|
+| Outline, frozen | 221.94 x 157.68 um, core 219.78 x 147.96 um at 52.9% | 493.94 x 328.32 um, spine 50.06 um, channels 11.88 um | R15, R16 |
+| Cells, synthesized and placed | 36,704; 53,110 | 23,448; 45,224 | R16 |
+| Setup, SS (sign-off) | -29.2 ps, 48 endpoints | -13.1 ps, 6 endpoints | R16 |
+| Hold, FF (sign-off) | +13.0 ps | +10.6 ps | R16 |
+| Slew over 227 ps | 64 pins | 41 pins | R16 |
+| Static drop, VDD / VSS | 0.47% / 0.39% | 1.16% / 1.36% (together 1.63% / 1.76%) | R16 |
+| DRC, LVS | passed | failed (4 rules, M4, in the spine); 1 short | R16 |
+| Lookup latency, update rate | 8 cycles for every bank and port; 98.8% (workload), 97% (busy runs) | | R16 (bench) |
+| Flat timing | setup -29.5 ps (func SS), hold +4.2 ps | | R16 |
+| Port budgets, four placements | least setup -8.5 ps (MX, `ret_free[29]`), hold +10.4 ps | | R16 |
+| Clock arrival, scan shift, four-state run, layout targets | passed | | R16 |
+
+What is closed: the arrangement (one row of four pairs, chosen over banks two
+high by trial placement, R15), the outline, the grids (both within their
+drop shares), the bench, coverage and equivalence at 8 banks, the scan chains
+and the layout targets. What is open, each in `signoff/pending` with its
+figure and cause: the partition's valid-plane read of a lookup (edge 4 to 5),
+which crosses the strip under the bank row out and back and misses by 29 ps,
+the slew misses on long repair nets at both levels, the reset input to the
+north port registers of the top, one LVS short in the top, one port budget of
+the MX copy, and the record and levels items that follow from these.
+Sign-off's mutant check catches 30 of 30 and 20 of 20 on `cluster_b8` (28
+of 30 by the top's bench alone) and 29 of 30 and 19 of 20 on `pool_b8` in
+R16; the top's two survivors are the release's write-scheduler survivor and
+one bit of the retire sequencer's blocked-word mask (listed in its record).
+The protocol models do not depend on the bank count and were not run again.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: the testbench with its coverage and mutants through sign-off, the partition through placement with its gates, equivalence, sign-off's early checks and the floorplan check. This is the test command. |
+| `make ci` | What CI runs: the testbench with its coverage and mutants through sign-off, the partition through placement with its gates, equivalence, sign-off's early checks and the floorplan check, and the eight-bank derivative's testbench. This is the test command. |
 | `make bench` | The testbench on the RTL through sign-off's bench check. |
 | `make model` | The two protocol models (needs Debian's `rumur`). |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off runs and the project's own scripts. `SIGNOFF_FLAGS=--record` makes the sign-off runs write their figures to `runs/signoff.csv`. |
+| `make bench-b8`, `make signoff-b8` | The same for the eight-bank derivative. |
 | `make handoff` | The hand-off views under `build/handoff/`. |
 | `make handoff-check` | Reads every hand-off view back with the tool that takes it in. |
 
