@@ -1079,8 +1079,20 @@ module pool_tb;
     run_until_commits(2);
     run_until_idle();
     run(60);
-    if (model.no_slot_completions != 16)
-      error($sformatf("%0d no-slot completions, expected 16", model.no_slot_completions));
+
+    // A no-slot completion reaches the empty head while completions are held back. At eight banks the
+    // errors run has no bad-bank completion, the other status with bit 0 set.
+    cpl_stall = 1'b1;
+    push_bank(full, WRITE_INSERT);
+    do
+      step();
+    while (offer != null || plans.size() > 0 || cfg_cpl_valid !== 1'b1);
+    run(3);
+    cpl_stall = 1'b0;
+    run_until_idle();
+    run(20);
+    if (model.no_slot_completions != 17)
+      error($sformatf("%0d no-slot completions, expected 17", model.no_slot_completions));
   endtask
 
   // DR-4 and the plane-copy case: a slot written and deleted in one batch comes back after the retire,
@@ -1126,7 +1138,7 @@ module pool_tb;
     int start;
     int widest;
     real placed;
-    step_limit = 7000;
+    step_limit = 3000 + 160 * CLUSTERS * BANKS;
     reset_pool(8);
     start_traffic(90);
     spread_exclude = burst;
@@ -1185,7 +1197,7 @@ module pool_tb;
   // Every bank filled alone under busy lookups, so that its inserts wait in the window while the allocator
   // prepares its next slots, and one insert more finds no slot. Every slot of every bank is then looked up.
   task automatic test_bank_fill();
-    step_limit = 14000;
+    step_limit = 10000 + 300 * CLUSTERS * BANKS;
     reset_pool(8);
     start_traffic(90);
     for (int cluster = 0; cluster < CLUSTERS; cluster++)
@@ -1197,6 +1209,35 @@ module pool_tb;
       error($sformatf("%0d no-slot completions, expected %0d", model.no_slot_completions, CLUSTERS * BANKS));
     commit_now();
     sweep_current();
+
+    // Retire reads of words that the batch changes. The last bank of each cluster and the other banks take
+    // turns: a batch refills the slots that the retire before returned, one in every word, and deletes
+    // another slot in every word, and its own retire must return neither. Five rounds make each plane
+    // current for the deletes and next for the refills. Pushes go bank by bank across the clusters, so
+    // that the first banks of each cluster change ahead of the retire.
+    set_lookup_mode(LOOKUP_RUNS);
+    for (int round = 0; round < 5; round++) begin
+      int first = round % 2 == 0 ? 0 : BANKS - 1;
+      int last = round % 2 == 0 ? BANKS - 2 : BANKS - 1;
+      int no_slot = model.no_slot_completions;
+      commit_now();
+      for (int bank = first; bank <= last; bank++)
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          if (round >= 2)
+            repeat (WORDS)
+              push_bank(pair_of(cluster, bank), WRITE_INSERT);
+          for (int word = 0; word < WORDS; word++)
+            push_delete_at(pair_of(cluster, bank), 32 * word + (7 * round + 3 * word) % 32);
+        end
+      wait_retire();
+      for (int bank = first; bank <= last; bank++)
+        for (int cluster = 0; cluster < CLUSTERS; cluster++)
+          push_bank(pair_of(cluster, bank), WRITE_INSERT);
+      run_until_idle();
+      if (model.no_slot_completions - no_slot != CLUSTERS * (last - first + 1))
+        error($sformatf("round %0d: %0d no-slot completions, expected %0d", round, model.no_slot_completions - no_slot,
+                        CLUSTERS * (last - first + 1)));
+    end
   endtask
 
   // DR-7: reset with packets of epoch 0 in flight, so that their end strobes hide new packets, then commit at once.
