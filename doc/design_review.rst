@@ -264,8 +264,9 @@ those of the run table.
    * - DR-19. Logic for a bank number of ``BANKS`` or more unreachable
      - At 8 banks a 3-bit bank number never reaches ``BANKS``.
      - Minor
-     - Coverage and mutant exclusions with that reason, in the derivative's
-       sign-off configuration only.
+     - Stated in the derivative's sign-off configurations only. Sign-off
+       leaves that constant logic out of coverage and replaces a mutant in it
+       once proved, so no exclusion is listed (one would match nothing).
      - ``cluster_b8`` and ``pool_b8`` coverage and mutant checks
    * - DR-20. Both layouts in CI would pass its 20 minutes
      - Layout of both configurations in CI.

@@ -85,3 +85,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# UNREACHABLE BANK NUMBERS
+# At eight banks a three-bit bank number never reaches BANKS, so the logic that answers one
+# (the retire port's known-bank test, the scheduler's bad-bank test) is constant. Sign-off
+# leaves code that constants switch off out of coverage, and replaces a mutant that changes
+# no output once a proof shows it, so no exclusion is listed here: an exclusion must match
+# something, and the coverage runs of R16 left nothing uncovered.

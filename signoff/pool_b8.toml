@@ -58,3 +58,10 @@ from = ["scan_in"]
 to = ["u_cluster*.scan_in"]
 modes = ["func"]
 reason = "scan data, which only a shift with scan_en at 1 reads; the func mode holds scan_en at 0, and its setup paths from scan_in are false"
+
+# UNREACHABLE BANK NUMBERS
+# At eight banks a three-bit bank number never reaches BANKS, so the logic that answers one
+# (the retire port's known-bank test, the scheduler's bad-bank test) is constant. Sign-off
+# leaves code that constants switch off out of coverage, and replaces a mutant that changes
+# no output once a proof shows it, so no exclusion is listed here: an exclusion must match
+# something, and the coverage runs of R16 left nothing uncovered.
