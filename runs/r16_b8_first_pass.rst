@@ -68,6 +68,33 @@ Layout targets                             SLVT 15.1% / 14.7% / 15.1%; start 52.
 Equivalence, placed partition              equivalent (exit 0)
 =========================================  ======================================================
 
+Function at eight banks
+-----------------------
+
+Every run of the testbench passes at 8 banks, in both sign-off runs and in
+runs of the function checks alone on the committed testbench (lock, design,
+bench, coverage, mutants, each with its own output folder): the lookup
+latency is 8 cycles for every bank and port, the workload places a write in
+98.8% of cycles and the busy runs in 97%, and the bitmap port is busy in
+19.8% of cycles. The partition bench passes at ``cluster_b8``'s ports.
+Coverage leaves nothing uncovered on either level. The mutant check catches
+30 of 30 and 20 of 20 on ``cluster_b8`` (28 of 30 by the top's bench alone,
+which binds at a release) and 29 of 30 and 19 of 20 on ``pool_b8``. The two
+survivors of the top:
+
+- ``rtl/write_scheduler.sv:174``, ``!write_in_flight`` stuck at 1 in
+  ``commit_now``: release 1.0's survivor. The commit takes effect two cycles
+  earlier, which no lookup can see and the interface does not bound.
+- ``rtl/retire_sequencer.sv:79``, bit 21 of ``blocking |= read_reach`` stuck
+  at 0: one bank's bit of the mask that keeps an allocation off a word whose
+  retire read is in flight. No run of the bench met that bank's allocation
+  and retire read in the same window; it is left for a better test.
+
+The four-state run after reset and the equivalence of the placed partition
+with the RTL pass at 8 banks. The testbench needed longer watchdogs at 8
+banks, and three runs were extended for survivors that 8 banks exposed (see
+commit 98dceff).
+
 Causes
 ------
 

@@ -179,12 +179,14 @@ and the layout targets. What is open, each in `signoff/pending` with its
 figure and cause: the partition's valid-plane read of a lookup (edge 4 to 5),
 which crosses the strip under the bank row out and back and misses by 29 ps,
 the slew misses on long repair nets at both levels, the reset input to the
-north port registers of the top, one LVS short in the top, one port budget of
-the MX copy, and the record and levels items that follow from these.
+north port registers of the top, four M4 rules of DRC in the congested middle
+of the top's spine, one LVS short in the top, one port budget of the MX copy,
+and the record and levels items that follow from these.
 Sign-off's mutant check catches 30 of 30 and 20 of 20 on `cluster_b8` (28
 of 30 by the top's bench alone) and 29 of 30 and 19 of 20 on `pool_b8` in
-R16; the top's two survivors are the release's write-scheduler survivor and
-one bit of the retire sequencer's blocked-word mask (listed in its record).
+R16, and again on the committed testbench; the top's two survivors are the
+release's write-scheduler survivor and one bit of the retire sequencer's
+blocked-word mask (both in the R16 record).
 The protocol models do not depend on the bank count and were not run again.
 
 ## Using the repository
