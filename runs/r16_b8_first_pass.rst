@@ -208,5 +208,5 @@ its bank, shortened the plane read but could not be routed (R15); the
 shift-path hold buffers are the cost of repairing shift hold in the flow.
 
 Not run in this pass: a drop estimate of either grid before routing (the
-routed figures above come from sign-off), and the protocol models (they do
-not depend on the bank count).
+routed figures above come from sign-off), and the protocol models, which
+hold a single bank and so do not depend on the bank count.

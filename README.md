@@ -187,7 +187,10 @@ of 30 by the top's bench alone) and 29 of 30 and 19 of 20 on `pool_b8` in
 R16, and again on the committed testbench; the top's two survivors are the
 release's write-scheduler survivor and one bit of the retire sequencer's
 blocked-word mask (both in the R16 record).
-The protocol models do not depend on the bank count and were not run again.
+The protocol models hold a single bank at their smallest size, so they do not
+depend on the bank count and were not run again. CI with the derivative's
+testbench passed on a clean clone of commit 98dceff with an empty home folder
+in 952 s.
 
 ## Using the repository
 
