@@ -18,6 +18,10 @@ three times:
   28,354 before rerouting, and ended at -147.3 ps setup (SS) and -17.4 ps
   (FF) with 117 slew misses, so the setting was dropped.
 
+The top's first sign-off run was stopped during DRC, at 6 jobs, and run
+again whole at 10; its checks up to then had given the same items. The
+verdicts below are those of the partition's run and the top's second run.
+
 Verdicts
 --------
 
