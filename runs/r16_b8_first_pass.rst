@@ -19,8 +19,10 @@ three times:
   (FF) with 117 slew misses, so the setting was dropped.
 
 The top's first sign-off run was stopped during DRC, at 6 jobs, and run
-again whole at 10; its checks up to then had given the same items. The
-verdicts below are those of the partition's run and the top's second run.
+again whole at 10. Its checks up to then had given the same items, apart
+from the mutant check, which could not run on the testbench of that hour
+(the bank-fill run's watchdog was still too short at 8 banks). The verdicts
+below are those of the partition's run and the top's second run.
 
 Verdicts
 --------
