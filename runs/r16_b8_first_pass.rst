@@ -97,9 +97,16 @@ survivors of the top:
   and retire read in the same window; it is left for a better test.
 
 The four-state run after reset and the equivalence of the placed partition
-with the RTL pass at 8 banks. The testbench needed longer watchdogs at 8
-banks, and three runs were extended for survivors that 8 banks exposed (see
-commit 98dceff).
+with the RTL pass at 8 banks. At 8 banks the testbench needed longer
+watchdogs, since a retire walks 256 bitmap words instead of 192
+(``dr6_one_bank`` took 7,054 cycles against a fixed 7,000), and two runs were
+extended for survivors that 8 banks exposed: ``dr3_full_bank`` now sends a
+no-slot completion into the empty completion buffer while completions are
+held back, since no bad-bank completion exists at 8 banks, and ``bank_fill``
+adds five rounds of retire reads of words that the batch changes. The
+busy-run test is unchanged; the message of commit 98dceff says otherwise in
+error. The twelve runs take 8.8 s of simulation at 8 banks, and CI's bench
+check of ``pool_b8`` about 2 minutes.
 
 Causes
 ------
