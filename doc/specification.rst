@@ -395,9 +395,14 @@ top's logic resets from ``rst_q``. The header stages have no reset and no
 clock gate, so the header bus keeps moving through a reset. It belongs to the
 neighbouring block.
 
-The input registers of the lookup ports, the strobes and the configuration
-stream gate their valid bits with the pin itself, not with ``rst_q``. Let edge
-``n`` be the first that samples ``rst_n`` at 1:
+The input registers of the strobes and the configuration stream gate their
+valid bits with the pin itself, not with ``rst_q``. Those of the lookup ports
+do so in release 1.0 only. The distribution registers that load a request one
+edge later reset from ``rst_q``, so a request sampled while ``rst_n`` is 0 is
+dropped there in either case, and the gate at the port changes nothing that a
+port can see. The eight-bank derivative leaves it out, because on its die the
+pin reached the far port registers 13.1 ps late (run R16). Let edge ``n`` be
+the first that samples ``rst_n`` at 1:
 
 - a request or strobe sampled at edge ``n`` is taken;
 - ``rst_q`` rises at edge ``n``, so the distribution registers load the
@@ -405,7 +410,43 @@ stream gate their valid bits with the pin itself, not with ``rst_q``. Let edge
 - the partition flops rise at edge ``n`` + 1, so the partition's request
   register loads it at edge ``n`` + 2.
 
-The reset therefore ends one stage ahead of the first request. At that point
+The reset therefore ends one stage ahead of the first request. Each unit
+leaves reset as below, where a unit's registers leave reset at the first edge
+at which their reset input is sampled at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset input
+     - Leaves reset at edge
+     - First input taken
+   * - Lookup port registers
+     - none (release 1.0: ``rst_n``)
+     - n/a
+     - request sampled at ``n``
+   * - Distribution registers, engine, epoch tracker, response merge
+     - ``rst_q``
+     - ``n`` + 1
+     - request from the port registers at ``n`` + 1
+   * - Partitions
+     - own flop, one edge after ``rst_q``
+     - ``n`` + 2
+     - request at ``n`` + 2
+   * - Configuration stream, completions
+     - ``rst_n``
+     - ``n``
+     - first beat after ``cfg_in_ready`` rises (bitmap clear)
+   * - Epoch strobes
+     - ``rst_n``
+     - ``n``
+     - strobe sampled at ``n``
+   * - Header stages
+     - none
+     - n/a
+     - every cycle, through reset
+
+At that point
 ``epoch_cur`` is 0, the current plane is 0, the next plane 1 and the draining
 plane 2, and ``drain_live`` is 0. Every plane is clear, so the first lookups
 miss. Every count is 0 and untrusted. The engine clears the bitmap (256

@@ -23,6 +23,9 @@ package pool_pkg;
   localparam int I_CYCLES = 64;
   localparam int B_CYCLES = 4;
 
+  // RESET
+  localparam bit LOOKUP_PIN_GATE = 1'b1;  // release 1.0's gate, kept unchanged
+
   // SCAN
   localparam int CLUSTER_CHAINS = 4;
   localparam int TOP_CHAINS = 4;

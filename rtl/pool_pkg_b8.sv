@@ -23,6 +23,9 @@ package pool_pkg;
   localparam int I_CYCLES = 64;
   localparam int B_CYCLES = 4;
 
+  // RESET
+  localparam bit LOOKUP_PIN_GATE = 1'b0;  // no gate, see lookup_input
+
   // SCAN
   localparam int CLUSTER_CHAINS = 4;
   localparam int TOP_CHAINS = 4;
