@@ -657,6 +657,30 @@ pin channels that served two pairs, and would have made the partition
 table logic under its own bank shortened the valid-plane read but overflowed
 the strip under the row, and were dropped.
 
+Slot lines
+~~~~~~~~~~
+
+In release 1.0 the write port decodes a write's slot and clear slot once into
+256 set lines and 256 keep lines, which reach every plane of every bank; only
+a plane whose clock gate is open takes them. At 8 banks that sharing decided
+the placement. Each line has 24 loads, the same bit of every bank, so the
+placer held the same bit of all banks together and spread each bank's 768
+plane flops over the whole strip under the row. The valid-plane read then
+crossed the partition out and back in one cycle (run R16: -29.2 ps at
+sign-off, and the plane lines and reads took 2,926 repeaters).
+
+In the derivative each bank therefore has its own copy of the operation
+registers that the lines are decoded from (``wr_copy``, ``wr_set``,
+``wr_clear``, ``wr_slot`` and ``wr_clear_slot``, at edge 4 like the write
+port's) and decodes its own lines. They equal the shared lines whenever the
+bank's plane gates are open, so nothing changes at any edge or port. The
+package constant ``BANK_SLOT_LINES`` selects the bank lines, and release 1.0
+keeps the shared ones. At the trial placement of run R18 the partition met
+setup by 65.1 ps, with the valid-plane read at +65.1 ps and the retire read
+at +65.4 ps, and global route overflowed 338 tracks, against 2,298 for the
+shared lines (run R15). Regions that held each bank's planes under the bank
+with shared lines overflowed 61,608 and 42,874 tracks.
+
 Outline
 ~~~~~~~
 

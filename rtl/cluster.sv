@@ -152,6 +152,45 @@ module cluster
 
   // BANKS
   for (genvar b = 0; b < BANKS; b++) begin : bank
+    logic [WORDS-1:0][WORD_BITS-1:0] bank_set_line;
+    logic [WORDS-1:0][WORD_BITS-1:0] bank_keep_line;
+
+    // SLOT LINES
+    // Shared slot lines pull the same bit of every bank's planes together, so at eight
+    // banks the placer spread each bank's planes over the whole strip (R16). There each
+    // bank keeps its own copy of the operation registers (edge 4) and decodes its own
+    // lines, which equal the shared ones whenever the bank's plane gates are open.
+    if (BANK_SLOT_LINES) begin : own_lines
+      logic copy;
+      logic set;
+      logic clear;
+      logic [INDEX_W-1:0] slot;
+      logic [INDEX_W-1:0] clear_slot;
+      logic same_slot;
+
+      always_ff @(posedge clk) begin
+        copy <= wr_copy;
+        set <= wr_set;
+        clear <= wr_clear;
+        slot <= wr_slot;
+        clear_slot <= wr_clear_slot;
+      end
+
+      assign same_slot = clear && clear_slot == slot;
+
+      always_comb begin
+        for (int w = 0; w < WORDS; w++) begin
+          for (int i = 0; i < WORD_BITS; i++) begin
+            bank_set_line[w][i] = rst_n && !copy && set && !same_slot && slot == INDEX_W'(WORD_BITS * w + i);
+            bank_keep_line[w][i] = rst_n && !copy && !(clear && clear_slot == INDEX_W'(WORD_BITS * w + i));
+          end
+        end
+      end
+    end else begin : shared_lines
+      assign bank_set_line = set_line;
+      assign bank_keep_line = keep_line;
+    end
+
     cluster_bank table_bank (
       .clk(clk),
       .rst_n(rst_n),
@@ -168,8 +207,8 @@ module cluster
       .write_plane(write_plane),
       .copy_to(copy_to),
       .copy_from(copy_from),
-      .set_line(set_line),
-      .keep_line(keep_line),
+      .set_line(bank_set_line),
+      .keep_line(bank_keep_line),
       .retire_select(retire_select),
       .retire_used(retire_used[b])
     );

@@ -26,6 +26,9 @@ package pool_pkg;
   // RESET
   localparam bit LOOKUP_PIN_GATE = 1'b1;  // release 1.0's gate, kept unchanged
 
+  // PLACEMENT
+  localparam bit BANK_SLOT_LINES = 1'b0;  // one set of slot lines for every bank
+
   // SCAN
   localparam int CLUSTER_CHAINS = 4;
   localparam int TOP_CHAINS = 4;

@@ -26,6 +26,9 @@ package pool_pkg;
   // RESET
   localparam bit LOOKUP_PIN_GATE = 1'b0;  // no gate, see lookup_input
 
+  // PLACEMENT
+  localparam bit BANK_SLOT_LINES = 1'b1;  // each bank decodes its own slot lines
+
   // SCAN
   localparam int CLUSTER_CHAINS = 4;
   localparam int TOP_CHAINS = 4;
