@@ -36,6 +36,9 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/macro_via_pads.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+# Chains keep each clock gate's flops together (R16: 3,815 hold buffers on shift paths
+# between plane gates).
+export SCAN_ORDER = clock_gate
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../scripts/dont_use.tcl
 
 # ROUTING

@@ -61,6 +61,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/pool_scan_stitch.tcl
+# Chains keep each clock gate's flops together (R16: 2,479 hold buffers on shift paths).
+export SCAN_ORDER = clock_gate
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../scripts/dont_use.tcl
 
 # CLOCK TREE

@@ -167,12 +167,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $corner_x}]
   set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - $corner_y}]
-  lappend flops [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $ring)}] $inst]
+  set clock [[$inst findITerm CLK] getNet]
+  set clock [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+  lappend flops [list [expr {atan2($dy, $dx)}] [expr {int(hypot($dx, $dy) / $ring)}] $inst $clock]
 }
 if {!$chains || ![llength $flops]} {
   error "nothing to stitch: $chains top scan inputs, [llength $flops] scan flops"
 }
 set flops [lsort -real -index 0 $flops]
+
+# CLOCK-GATE ORDER
+# With SCAN_ORDER set to clock_gate, each wedge keeps the flops behind one clock gate
+# together, so a chain crosses from one gate's flops to another's about once a gate in
+# each wedge (R16: 2,479 hold buffers on the top's shift paths). The wedges stay cut by
+# bearing, so every chain still ends beside the scan pins.
+set by_gate [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_gate"}]
 set wedge [expr {([llength $flops] + 2 * $chains - 1) / (2 * $chains)}]
 
 proc by_rings {wedge outward} {
@@ -186,6 +195,30 @@ proc by_rings {wedge outward} {
   }
 }
 
+# Orders a wedge gate by gate, each gate's flops ring by ring. The gates follow the mean
+# ring of their flops in the wedge, and their sweeps alternate in and out so that the
+# last one runs the wedge's own way.
+proc by_gates {wedge outward} {
+  set members [dict create]
+  foreach entry $wedge {
+    dict lappend members [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {clock entries} $members {
+    set rings [lmap entry $entries { lindex $entry 1 }]
+    lappend keyed [list [expr {double([tcl::mathop::+ {*}$rings]) / [llength $rings]}] $clock]
+  }
+  set direction [expr {$outward ? "-increasing" : "-decreasing"}]
+  set keyed [lsort $direction -real -index 0 $keyed]
+  set order {}
+  set count [llength $keyed]
+  for {set index 0} {$index < $count} {incr index} {
+    set sweep [expr {($count - 1 - $index) % 2 ? !$outward : $outward}]
+    lappend order {*}[by_rings [dict get $members [lindex $keyed $index 1]] $sweep]
+  }
+  return $order
+}
+
 # TOP CHAINS
 # Each QN feeds the next SI, so the chain inverts at every stage. The order goes to
 # scan_chains.txt beside the databases.
@@ -193,9 +226,10 @@ set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [expr {$first_chain + $chain}]
   set start [expr {2 * $chain * $wedge}]
+  set order [expr {$by_gate ? "by_gates" : "by_rings"}]
   set members [concat \
-    [by_rings [lrange $flops $start [expr {$start + $wedge - 1}]] 1] \
-    [by_rings [lrange $flops [expr {$start + $wedge}] [expr {$start + 2 * $wedge - 1}]] 0]]
+    [$order [lrange $flops $start [expr {$start + $wedge - 1}]] 1] \
+    [$order [lrange $flops [expr {$start + $wedge}] [expr {$start + 2 * $wedge - 1}]] 0]]
   set net [chain_start "scan_in\[$port\]"]
   foreach flop $members {
     set scan_input [$flop findITerm SI]
