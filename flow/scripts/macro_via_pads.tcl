@@ -33,6 +33,38 @@ foreach via [$block getVias] {
       [$via getName] $height $name [pad_height $new]]
 }
 
+# Where a strap covers only the end of a pin, the grid places an array of the kit's via
+# instead, drawn box by box. Its name gives no pad size, and the other level can hold an
+# array of that name with another pad. The GDS merge joins cells of one name, so an
+# untrimmed pad in the partition would reach every via stack of that name in the top.
+foreach via [$block getVias] {
+  if {[$via hasParams] || [$via getBottomLayer] eq "NULL"} continue
+  if {[[$via getBottomLayer] getName] ne "M4"} continue
+  set cuts {}
+  foreach box [$via getBoxes] {
+    switch [[$box getTechLayer] getName] {
+      M4 {set pad $box}
+      V4 {lappend cuts [$box yMin] [$box yMax]}
+    }
+  }
+  set height [expr {[$pad yMax] - [$pad yMin]}]
+  if {$height % (2 * $width) != 0} continue
+  set low [tcl::mathfunc::min {*}$cuts]
+  set high [tcl::mathfunc::max {*}$cuts]
+  set name [$via getName]_trim
+  set new [odb::dbVia_create $block $name]
+  foreach box [$via getBoxes] {
+    if {$box eq $pad} {
+      odb::dbBox_create $new [$box getTechLayer] [$box xMin] $low [$box xMax] $high
+    } else {
+      odb::dbBox_create $new [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  dict set trimmed [$via getName] $new
+  puts [format "macro pin vias: %s has an M4 pad %d nm tall, drawn again as %s (%d nm)" \
+      [$via getName] $height $name [expr {$high - $low}]]
+}
+
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
