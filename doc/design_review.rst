@@ -274,3 +274,29 @@ those of the run table.
      - CI adds the derivative's testbench only; its layout has its own target
        (``make signoff-b8``).
      - CI's time on a clean checkout
+   * - DR-21. Registered reset at the lookup port registers drops a request
+     - A change proposed for the reset path of the eight-bank top (R16) gated
+       the lookup valid bits with ``rst_q`` in place of the pin. A request
+       sampled at the first edge with ``rst_n`` at 1 would then never be
+       answered, unlike in release 1.0.
+     - Serious
+     - The derivative takes the valid bits ungated. The distribution
+       registers reset from ``rst_q`` and drop a request sampled in reset one
+       edge later, so every port behaves as in release 1.0.
+     - Reset runs of the testbench at 8 banks
+   * - DR-22. When each unit leaves reset is not stated
+     - The reset section gave the edges for the first request only.
+     - Minor
+     - A table in the specification's reset section gives each unit's reset
+       input, the edge at which it leaves reset and the first input taken.
+     - Reset runs of the testbench
+   * - DR-23. Splitting the valid-plane read across the edge-5 register
+     - Proposed for the partition's setup miss of R16. It moves a pipeline
+       register, and nothing showed that the split register would land near
+       the planes. The planes spread because the shared set and keep lines
+       join the same bit of every bank.
+     - Serious
+     - Not done. Each bank of the derivative decodes its own slot lines from
+       its own copy of the operation registers, which changes no edge.
+     - Trial placement R18 (plane read +65.1 ps, overflow 338); sign-off of
+       ``cluster_b8``

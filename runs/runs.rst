@@ -37,6 +37,11 @@ R15c   1505af7  clus. b8  placement, fenced  +44.1      0         n/a       48,4
 R16    8c6d297  clus. b8  sign-off, failed   -29.2      -834      +13.0     n/a             0      7,529
 R16    8c6d297  pool b8   sign-off, failed   -13.1      -45       +10.6     n/a             47764  6,652
 R17    8c6d297  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
+R18a   855f4c5  clus. b8  placed, regions    -29.5      n/a       n/a       61,608 (36.5%)  n/a    n/a
+R18b   855f4c5  clus. b8  placed, regions    -53.3      n/a       n/a       42,874 (23.7%)  n/a    n/a
+R18c   88b81f5  clus. b8  placed, lines      +65.1      0         n/a       338 (1.7%)      n/a    n/a
+R18d   673745e  clus. b8  slack and slew     +35.5      0         +13.6     360             n/a    7,394
+R18e   093f022  clus. b8  slack and slew     -9.0       -9        +12.1     338             n/a    7,326
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
