@@ -1131,14 +1131,17 @@ module pool_tb;
   endtask
 
   // DR-6 and the retire case: a burst into one bank while the retire runs, then a bank held for I cycles at a time,
-  // then short batches that write every bank while their retires run.
+  // then short batches that write every bank while their retires run, and last, inserts that meet the retire
+  // read of their own word.
   task automatic test_dr6();
     int burst = pair_of(2, BANKS > 5 ? 5 : BANKS - 1);
     int held = pair_of(3, BANKS > 6 ? 6 : BANKS - 1);
+    int words_ahead = (burst / BANK_SLOTS * BANKS + burst % BANK_SLOTS) * WORDS;   // retire reads before the burst bank's
+    int epochs [$];
     int start;
     int widest;
     real placed;
-    step_limit = 3000 + 160 * CLUSTERS * BANKS;
+    step_limit = 4500 + 160 * CLUSTERS * BANKS;
     reset_pool(8);
     start_traffic(90);
     spread_exclude = burst;
@@ -1192,6 +1195,28 @@ module pool_tb;
     end
     run_until_commits(18);
     run_until_idle();
+
+    // Inserts into the burst bank stepped across the retire read of its cached word. After a reset the
+    // bank allocates from word 0, which the retire reaches no sooner than one cycle for each word ahead
+    // of it. One insert every other cycle from just before then covers meeting points up to a third
+    // later. The entries stay, so an insert placed after the read takes the lowest free slot, which is
+    // the one that a stale free set would hand out a second time.
+    reset_pool(8);
+    set_lookup_mode(LOOKUP_OFF);
+    commit_now();
+    while (!model.window_open)
+      step();
+    run(words_ahead - 4);
+    repeat (30) begin
+      push_bank(burst, WRITE_INSERT);
+      run(2);
+    end
+    run_until_idle();
+
+    // word 0 of every bank in the new epoch
+    commit_now();
+    epochs = '{model.pin_epoch};
+    sweep(epochs, SLOTS / WORDS);
   endtask
 
   // Every bank filled alone under busy lookups, so that its inserts wait in the window while the allocator
