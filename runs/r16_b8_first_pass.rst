@@ -149,6 +149,17 @@ every track with short jogs. That is where global route left most of the top's
 15,359 overflowed tracks (about 12,000 in the spine, against 6,700 in release
 1.0). The router's own check reported no fault there.
 
+**Correction (traced after this pass).** The LVS short and nearly all of
+the DRC markers have one cause, which is not the router's wiring. The
+partition's grid places ``VIA45_1_2_58_58`` where a strap covers only the end
+of bank 7's supply pins, drawn box by box with a 96 nm M4 pad, and the top's
+grid has a via of the same name with a 24 nm pad. The GDS merge joins cells of
+one name, so the tall pad reached all 18,610 of the top's M2 to M5 supply
+stacks (XOR of the top's M4 against its DEF), touched M4 signal wires beside
+the rails, and made the short. All M4.AUX.3 and M4.S.1 markers, 19,034 of the
+19,164 M4.W.3 and 2 of the 40 M4.S.2 lie within 20 nm of such pads. Commit
+093f022 trims the pad; run R18 records the top's checks after it.
+
 **Port budget.** The MX copy's ``ret_free[29]`` output misses its 430 ps by
 8.5 ps. The chain outputs of all four copies keep 4.9 to 9.9 ps, as the
 review of the plan foresaw for the 277 um run to the west scan pins.
