@@ -16,6 +16,9 @@ LAYOUT = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 # The database keeps them for the later stages.
 LAYOUT_SETTINGS = $(abspath tools/layout_settings.tcl)
 
+# Options of the router's own for the ECO stage on the routed database
+ECO_SETTINGS = $(abspath tools/eco_settings.tcl)
+
 # SIMULATION
 SIM_EXE ?= poppy
 SIM = $(SIM_EXE) sim
