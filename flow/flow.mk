@@ -79,8 +79,19 @@ $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_RESULTS)/4_cts.odb
 $(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_RESULTS)/5_1_grt.odb
 	$(CLUSTER_FLOW) do-5_2_route
 
-$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb
-	$(CLUSTER_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+# ECO ON THE ROUTED DATABASE
+# The routed database with its fillers is repaired on its extracted wires where they still
+# break a limit or miss setup or hold, and passes through as the same file where they do
+# not. The final stage reads the result as 5_route.odb. With ECO_REPAIR = 0 the stage only
+# reports.
+ECO_REPAIR ?= 1
+ECO_FLOW_SETTINGS = ECO_REPAIR=$(ECO_REPAIR) ECO_SETTINGS=$(ECO_SETTINGS)
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO_SETTINGS)
+	$(CLUSTER_FLOW) do-5_3_fillcell do-5_route.sdc
+	$(CLUSTER_FLOW) $(ECO_FLOW_SETTINGS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco_repair.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco
+	cp $(CLUSTER_RESULTS)/5_4_eco.odb $@
 
 # FINAL DATABASE
 # The final report writes 6_final.odb, .def, .v and .spef, and sign-off reads the DEF and
@@ -185,7 +196,7 @@ cluster-check-floorplan-cases: $(CLUSTER_RESULTS)/placed.def
 	tests/cases/floorplan_bank_r90.sh $<
 
 .PHONY: cluster-synth cluster-floorplan cluster-gp cluster-place cluster-placed-def cluster-picture
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-gds cluster-views
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-gds cluster-views
 cluster-synth: $(CLUSTER_RESULTS)/1_synth.odb
 cluster-floorplan: $(CLUSTER_RESULTS)/2_floorplan.odb
 cluster-gp: $(CLUSTER_RESULTS)/3_3_place_gp.odb
@@ -195,6 +206,7 @@ cluster-picture: $(BUILD_DIR)/flow/$(CLUSTER)_placed.png
 cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
 cluster-grt: $(CLUSTER_RESULTS)/5_1_grt.odb
 cluster-route: $(CLUSTER_RESULTS)/5_2_route.odb
+cluster-eco: $(CLUSTER_RESULTS)/5_route.odb
 cluster-final: $(CLUSTER_REPORTS)/6_routed_timing.rpt $(BUILD_DIR)/flow/$(CLUSTER)_final.png
 cluster-gds: $(CLUSTER_RESULTS)/6_final.gds
 cluster-views: $(CLUSTER_VIEWS)

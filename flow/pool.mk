@@ -62,8 +62,14 @@ $(POOL_RESULTS)/5_1_grt.odb: $(POOL_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/pool_grt_
 $(POOL_RESULTS)/5_2_route.odb: $(POOL_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/pool_route_post.tcl
 	$(POOL_FLOW) do-5_2_route
 
-$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_2_route.odb
-	$(POOL_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+# ECO ON THE ROUTED DATABASE
+# The partition's stage, on the top's routed database. The final stage's own repair on
+# extracted wires follows it.
+$(POOL_RESULTS)/5_route.odb: $(POOL_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco_repair.tcl $(ECO_SETTINGS)
+	$(POOL_FLOW) do-5_3_fillcell do-5_route.sdc
+	$(POOL_FLOW) $(ECO_FLOW_SETTINGS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPTS)/eco_repair.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco
+	cp $(POOL_RESULTS)/5_4_eco.odb $@
 
 # FINAL DATABASE
 # The final report writes 6_final.odb, .def, .v and .spef. The GDS takes in the
@@ -141,7 +147,7 @@ $(POOL_FINAL_PICTURE): $(POOL_RESULTS)/6_final.def $(FLOW_SCRIPTS)/pool_picture.
 	DEF=$< PICTURE=$@ $(POOL_DRAW) > $(POOL_WORK)/final_picture.log 2>&1 || { tail -20 $(POOL_WORK)/final_picture.log; exit 1; }
 
 .PHONY: pool-synth pool-floorplan pool-gp pool-place pool-placed-reports
-.PHONY: pool-cts pool-grt pool-route pool-final pool-gds pool-views
+.PHONY: pool-cts pool-grt pool-route pool-eco pool-final pool-gds pool-views
 pool-synth: $(POOL_RESULTS)/1_synth.odb
 pool-floorplan: $(POOL_RESULTS)/2_floorplan.odb
 pool-gp: $(POOL_RESULTS)/3_3_place_gp.odb
@@ -150,6 +156,7 @@ pool-placed-reports: $(POOL_PICTURE)
 pool-cts: $(POOL_RESULTS)/4_cts.odb
 pool-grt: $(POOL_RESULTS)/5_1_grt.odb
 pool-route: $(POOL_RESULTS)/5_2_route.odb
+pool-eco: $(POOL_RESULTS)/5_route.odb
 pool-final: $(POOL_REPORTS)/6_routed_timing.rpt $(POOL_REPORTS)/6_flat_arrival.rpt $(POOL_FINAL_PICTURE)
 pool-gds: $(POOL_RESULTS)/6_final.gds
 pool-views: $(POOL_VIEWS)
