@@ -37,6 +37,12 @@ export ADDITIONAL_GDS = $(POOL_PARTITION_GDS)
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/pool_outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/pool_floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/pool_srams.tcl
+# Clearance of the staging pairs from the mouth row, north then south, in um. At eight banks
+# the partitions' write and retire pins run 17 to 38 um beyond the channel, and release 1.0's
+# 20 and 30 um put the north pair across them and the south pair 8 um into them. At 52 um the
+# north pair also clears the north header repeaters, and at 40 um the south pair ends 2 um
+# short of the south pins. Global route then overflowed 58% less over three placer seeds.
+export POOL_SRAM_CLEARANCE = 52 40
 # Every macro is placed by script. A halo here would make the macro placer close both
 # channels to cells with soft blockages, so only the rows keep a halo.
 export MACRO_PLACE_HALO = 0 0

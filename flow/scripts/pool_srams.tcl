@@ -36,6 +36,10 @@ set west_column [expr {$middle_x - $regfile_width}]
 # clears the band of header repeaters at the height of the south header pins.
 set north_clearance 20.0
 set south_clearance 30.0
+# A configuration can set both, north then south (POOL_SRAM_CLEARANCE).
+if {[info exists ::env(POOL_SRAM_CLEARANCE)] && $::env(POOL_SRAM_CLEARANCE) ne ""} {
+  lassign $::env(POOL_SRAM_CLEARANCE) north_clearance south_clearance
+}
 set gap 2.0
 place_macro -macro_name [lindex $staging 0] -orientation R0 \
   -location [list $west_column [expr {$corridor_top + $north_clearance}]]
