@@ -89,8 +89,11 @@ if {$repair} {
           }
         }
       }
+      # Implant layers tell the flavours apart and do not bear on routing.
       foreach box [$master getObstructions] {
-        lappend shapes [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+        lappend shapes $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
       dict set ::master_layouts $name $shapes
     }
@@ -273,8 +276,8 @@ if {$repair} {
     set after [eco_figures]
     set lines [concat [figure_lines after $after] $lines]
 
-    # The result is kept only where no figure got worse: no more pins over a limit, and no
-    # worse setup or hold at any corner where these miss.
+    # The result is kept only where nothing got worse: no antenna violation, no more pins
+    # over a limit, and no worse setup or hold at any corner where these miss.
     set keep [expr {$antennas == 0
       && [tcl::mathop::+ {*}[dict get $after limits]] <= [tcl::mathop::+ {*}[dict get $before limits]]}]
     foreach corner $::env(CORNERS) {
