@@ -42,6 +42,8 @@ R18b   855f4c5  clus. b8  placed, regions    -53.3      n/a       n/a       42,8
 R18c   88b81f5  clus. b8  placed, lines      +65.1      0         n/a       338 (1.7%)      n/a    n/a
 R18d   673745e  clus. b8  slack and slew     +35.5      0         +13.6     360             n/a    7,394
 R18e   093f022  clus. b8  slack and slew     -9.0       -9        +12.1     338             n/a    7,326
+R19    2b76628  clus. b8  sign-off, failed   +21.7      0         +12.6     n/a             0      7,326
+R19    2b76628  pool b8   slack, slew, LVS   +1.0       0         +10.9     28,875          n/a    6,802
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
