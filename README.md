@@ -192,6 +192,35 @@ depend on the bank count and were not run again. CI with the derivative's
 testbench passed on a clean clone of commit 98dceff with an empty home folder
 in 952 s.
 
+### Closure work after the first pass (runs R18 and R19)
+
+Release 1.1 is not made: neither derivative level is signed off from a clean
+checkout. The changes since R16, each of which leaves release 1.0's netlists
+and layout as they were:
+
+- each bank decodes its own slot lines from its own copy of the operation
+  registers (package constant `BANK_SLOT_LINES`), which keeps each bank's
+  planes together (trial placement R18c: +65.1 ps, overflow 338 against
+  2,298);
+- the lookup port registers take the valid bits ungated (`LOOKUP_PIN_GATE`),
+  which removes R16's reset miss without changing any port's behaviour;
+- chains keep each clock gate's flops together in each wedge (hold buffers at
+  the partition's clock tree 712 against 3,017);
+- the grid's unnamed via arrays get trimmed M4 pads, which removes the top's
+  LVS short and three of its four M4 DRC rules;
+- an ECO stage on the routed database of both levels (`ECO_REPAIR` = 0 in the
+  release configuration);
+- the top's staging SRAM pairs stand clear of the partitions' write and
+  retire pins (judged at global route only).
+
+R19's partition passes every sign-off check but the locked die-area goal
+(36,014 um2 against 35,000, since the outline grew with the slot lines'
+cells) and the record; setup +21.7 ps, hold +12.6 ps, no slew pin. R19's top,
+built on R18e's routing, meets setup and LVS but keeps 85 slew pins and,
+on R18e's top, 46 M4.S.2 markers inside one partition. Flat timing over both
+levels reads -19.6 ps setup. Every open item is in `signoff/pending`, and the
+records are `runs/r18_b8_slot_lines.rst` and `runs/r19_b8_eco.rst`.
+
 ## Using the repository
 
 | Command | What it does |
