@@ -20,6 +20,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export CORE_UTILIZATION = 53
+# The outline was frozen with the first full pass (R16). The bank slot lines added 535 um2
+# of cells since, so the core now starts at 54.6%.
+export CLUSTER_DIE_SIZE = 221.94 157.68
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/cluster_outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/../scripts/cluster_pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl

@@ -107,6 +107,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/pool_route_post.tcl
+# The ECO stage takes the plain rounds of repair: its extra rounds chased the scan output
+# that the flow's partition views hold late, which sign-off does not see (R19).
+export ECO_MORE_ROUNDS = 0
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/pool_final.tcl

@@ -77,6 +77,20 @@ set margin_y [expr {4 * $row_height}]
 set strip [expr {32 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + $margin_y + $strip}]
+
+# FROZEN OUTLINE
+# Once the outline is frozen, the core keeps its size and logic added later raises the
+# utilization. The routing strip cannot give up rows: at 15 rows (4.05 um) the write data
+# overflowed 7,673 tracks at global route beside the last bank.
+if {[info exists ::env(CLUSTER_DIE_SIZE)]} {
+    lassign $::env(CLUSTER_DIE_SIZE) frozen_width frozen_height
+    if {abs($frozen_width - $die_width) > 0.001} {
+        error "the bank row needs a die $die_width um wide, not the frozen $frozen_width um"
+    }
+    set core_height [expr {round(($frozen_height - $margin_y - $strip) / $row_height) * $row_height}]
+    set die_height [expr {$core_height + $margin_y + $strip}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -84,6 +98,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 # The floorplan takes the box, so the target is set aside.
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: %d banks %.0f um2, cells with scan flops %.0f um2, core %.2f x %.2f um at %.1f%%" \
+puts [format "Outline: %d banks %.0f um2, cells with scan flops %.0f um2, core %.2f x %.2f um at %.1f%%, strip %.2f um" \
     [llength $banks] $macro_area $cell_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] $strip]
