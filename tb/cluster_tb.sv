@@ -110,6 +110,7 @@ module cluster_tb;
   bit [PORTS-1:0] expect_other_known;
   bit [ENTRY_W-1:0] expect_entry [PORTS];
   bit [ENTRY_W-1:0] expect_other [PORTS];
+  int expect_where [PORTS][3];            // bank, slot and plane, for messages
 
   // COUNTS
   int lookups_judged = 0;
@@ -331,6 +332,7 @@ module cluster_tb;
       bit first = 1'b1;
       expect_entry[p] = '0;
       expect_other[p] = '0;
+      expect_where[p] = '{bank, index, plane};
       if (!expect_valid[p])
         continue;
       for (int q = 0; q < p; q++)
@@ -420,8 +422,9 @@ module cluster_tb;
       entry_ok = entry === expect_entry[p] ||
                  (expect_either[p] && (!expect_other_known[p] || entry === expect_other[p]));
       if (rsp_valid[p] !== 1'b1 || rsp_hit[p] !== expect_hit[p] || !entry_ok)
-        error($sformatf("port %0d: valid %b hit %b, expected hit %b%s", p, rsp_valid[p], rsp_hit[p], expect_hit[p],
-                        entry_ok ? "" : " and another entry"));
+        error($sformatf("port %0d, bank %0d slot %0d plane %0d: valid %b hit %b, expected hit %b%s", p,
+                        expect_where[p][0], expect_where[p][1], expect_where[p][2], rsp_valid[p], rsp_hit[p],
+                        expect_hit[p], entry_ok ? "" : " and another entry"));
     end
   endfunction
 
@@ -600,11 +603,65 @@ module cluster_tb;
     step();
   endtask
 
+  // EVERY SLOT LINE
+  // A fault in the set or keep line of one slot of one bank shows only when an operation names that slot,
+  // so every slot of every bank takes each of these once, starting from empty planes:
+  // - sets fill plane 0, which is then copied into plane 1;
+  // - a set and a clear of the same slot in one write empty plane 1 again;
+  // - copies from the empty plane 2 empty plane 0, each with a set of one slot that it must ignore;
+  // - clears of the next slot into plane 2 name the slot in wr_slot with wr_set low.
+  // Each plane is looked up in full once it has settled, beside the later operations. A slot that a fault
+  // sets wrongly is read before the next copy or clear can hide it.
+  task automatic slot_lines();
+    // fill
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int b = 0; b < BANKS; b++) begin
+        write(plan, b, 0, 1'b1, slot, 1'b0, 0);
+        step();
+      end
+    copy(plan, 1, 0);
+    step();
+
+    // set and clear of one slot, with plane 0 looked up
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int b = 0; b < BANKS; b++) begin
+        write(plan, b, 1, 1'b1, slot, 1'b1, slot);
+        if (b == 0)
+          lookup_all_banks(plan, slot, 0);
+        step();
+      end
+
+    // copies that carry a set, each followed by a lookup of that slot
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      copy(plan, 0, 2);
+      plan.wr_set = 1'b1;
+      plan.wr_slot = INDEX_W'(slot);
+      plan.wr_clear = 1'b0;
+      lookup_all_banks(plan, slot, 0);
+      step();
+    end
+
+    // clears with wr_set low, with plane 1 and the slot before in plane 2 looked up
+    for (int slot = 0; slot < SLOTS; slot++)
+      for (int b = 0; b < BANKS; b++) begin
+        write(plan, b, 2, 1'b0, slot, 1'b1, slot + 1);
+        if (b == 0)
+          lookup_all_banks(plan, slot, 1);
+        if (b == 1 && slot > 0)
+          lookup_all_banks(plan, slot - 1, 2);
+        step();
+      end
+    lookup_all_banks(plan, SLOTS - 1, 2);
+    step();
+    run_idle(4);
+  endtask
+
   // RUNS
   // Lookups and operations that meet at one edge, with the other cases that only the
-  // partition defines, then random traffic in which a tenth of the writes meet a lookup.
+  // partition defines, then random traffic in which a tenth of the writes meet a lookup, and
+  // last every slot line.
   task automatic test_meet();
-    edge_limit = 6000;
+    edge_limit = 6000 + 3 * BANKS * SLOTS + SLOTS;
     reset_partition(4);
     for (int k = 0; k < PLANES; k++) begin
       meet_copy(k, (k + 1) % PLANES);
@@ -640,6 +697,9 @@ module cluster_tb;
     run_idle(6);
     if (plane_meets < PLANES * (4 * BANKS + 3 * BANKS))
       error($sformatf("only %0d lookups met a change of their own plane bit", plane_meets));
+
+    reset_partition(4);
+    slot_lines();
   endtask
 
   // A reset that arrives while the write port carries a write, and holds it for the whole reset,

@@ -10,6 +10,7 @@ module pool_tb;
   localparam int PAIRS = CLUSTERS * BANK_SLOTS;
   localparam int LOOKAHEAD = 128;
   localparam int IN_POOL_MAX = STAGING + CPL_BUFFER + PLACE_PIPELINE;
+  localparam int BITMAP_WORDS = 256;      // the engine clears each after reset, one a cycle
 
   // LOOKUP SCHEDULES
   localparam int LOOKUP_OFF = 0;
@@ -28,6 +29,7 @@ module pool_tb;
   localparam int WRITE_STALE_DELETE = 6;  // supersede a slot that is not valid
   localparam int WRITE_DELETE_NEW = 7;    // delete a slot written in this batch
   localparam int WRITE_DELETE_AT = 8;     // delete the slot that the plan names
+  localparam int WRITE_REPLACE_AT = 9;    // insert, and supersede the slot that the plan names
 
   // PACKET PLANS
   localparam int PLAN_SPREAD = 0;         // write to a bank that the three writes before did not name
@@ -185,6 +187,7 @@ module pool_tb;
   int rate_windows_last = 0;
   int refill_word [PAIRS];
   int pair_completions [PAIRS][$];
+  int kept_own_slot = 0;             // inserts given the slot that they supersede
 
   // RANDOM NUMBERS
   function automatic int unsigned random_word();
@@ -327,6 +330,15 @@ module pool_tb;
       if (plan_pair[t % LOOKAHEAD][p] == pair)
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // Every port looks up at step t. The last bank of each cluster is named by ports 0 to 3 at turn 0 and
+  // by ports 4 to 7 at turn 1, and bank 0 of each cluster by the other four.
+  function automatic void plan_all_ports(int t, int turn);
+    for (int p = 0; p < PORTS; p++) begin
+      int cluster = (p + 2 * (p / 4)) % CLUSTERS;
+      plan_pair[t % LOOKAHEAD][p] = pair_of(cluster, p / 4 == turn ? BANKS - 1 : 0);
+    end
   endfunction
 
   // LOOKUP REQUESTS
@@ -581,7 +593,8 @@ module pool_tb;
     case (write)
       WRITE_INSERT:
         insert = 1'b1;
-      WRITE_DELETE_AT: begin
+      WRITE_DELETE_AT, WRITE_REPLACE_AT: begin
+        insert = write == WRITE_REPLACE_AT;
         supersede = 1'b1;
         old_index = plan.slot;
         targeted[cluster][bank][old_index] = 1'b1;
@@ -661,6 +674,8 @@ module pool_tb;
       pair_completions[pair].push_back(step_no);
     if (inserted)
       batch_slots[pair].push_back(model.last_slot);
+    if (inserted && item.supersede && model.last_slot == item.old_index)
+      kept_own_slot++;
     if (!rate_on || cfg_cpl_data[63:60] != 4'(STATUS_DONE))
       return;
     if (rate_first < 0) begin
@@ -938,6 +953,15 @@ module pool_tb;
           push_bank(pair_of(cluster, bank), WRITE_DELETE);
   endfunction
 
+  // A bank allocates from slot 0 after a reset, so these inserts are given the slot that they supersede.
+  function automatic void push_replace_first();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        push_bank(pair_of(cluster, bank), WRITE_REPLACE_AT);
+        plans[$].slot = 0;
+      end
+  endfunction
+
   // Slot 32w+i stays when i mod 8 is w, so every word keeps slots at positions that every other word frees.
   function automatic void push_delete_thin();
     for (int slot = 0; slot < SLOTS; slot++)
@@ -1009,8 +1033,12 @@ module pool_tb;
       error($sformatf("update rate %0.1f%% is below 95%%", placed));
   endtask
 
-  // Reset alone in busy traffic, with a lookup and a beat in the first cycle after it.
+  // A reset of the minimum width in busy traffic. Every port looks up in its last cycle and in the two
+  // cycles after it, the last bank of every cluster included, while a beat waits for cfg_in_ready and a
+  // start strobe comes in the first cycle after it.
   task automatic test_reset_mid();
+    int first;
+    bit ready_early = 1'b0;
     step_limit = 2600;
     reset_pool(8);
     start_traffic(90);
@@ -1022,10 +1050,45 @@ module pool_tb;
     plans.delete();
     push_spread(200);
     push_commit();
+
+    first = step_no + 5;
+    plan_all_ports(first - 1, 1);
+    plan_all_ports(first, 0);
+    plan_all_ports(first + 1, 1);
     reset_pool(4);
+    for (int p = 0; p < PORTS; p++)
+      if (request[p][16] !== 1'b1)
+        error($sformatf("port %0d offered no lookup in the last cycle of reset", p));
+    packet_rate = 100;
     step();
-    if (cfg_in_valid !== 1'b1 || request[0][16] !== 1'b1)
-      error("no beat or lookup offered in the first cycle after reset");
+    packet_rate = 90;
+    if (cfg_in_valid !== 1'b1)
+      error("no beat offered in the first cycle after reset");
+    if (epoch_start_valid !== 1'b1)
+      error("no start strobe in the first cycle after reset");
+    for (int p = 0; p < PORTS; p++)
+      if (request[p][16] !== 1'b1)
+        error($sformatf("port %0d offered no lookup in the first cycle after reset", p));
+
+    // Nothing for the lookups sampled in reset, then a miss on every port. The engine leaves reset one
+    // edge after the pin and clears the bitmap one word a cycle, so cfg_in_ready stays low until then.
+    while (step_no <= first + BITMAP_WORDS) begin
+      if (cfg_in_ready !== 1'b0 && !ready_early) begin
+        ready_early = 1'b1;
+        error($sformatf("cfg_in_ready is %b %0d cycles after reset, before the bitmap can be clear", cfg_in_ready,
+                        step_no - first));
+      end
+      if (step_no == first + LATENCY - 1)
+        for (int p = 0; p < PORTS; p++)
+          if (rsp[p] !== '0)
+            error($sformatf("port %0d answered a lookup sampled in reset: %s", p, model.describe(rsp[p])));
+      if (step_no == first + LATENCY || step_no == first + LATENCY + 1)
+        for (int p = 0; p < PORTS; p++)
+          if (rsp[p] !== model.miss())
+            error($sformatf("port %0d request at step %0d, after reset: expected a miss, seen %s", p,
+                            step_no - LATENCY, model.describe(rsp[p])));
+      step();
+    end
     run_until_commits(1);
     run_until_idle();
     run(100);
@@ -1345,6 +1408,7 @@ module pool_tb;
   task automatic test_full_banks();
     int full = BANKS * CLUSTERS;
     int no_slot_expected = 0;
+    int kept;
     step_limit = 80000;
     reset_pool(8);
     packet_rate = 20;
@@ -1413,14 +1477,18 @@ module pool_tb;
     commit_now();
     sweep_draining();
 
-    // reset with every plane full
+    // reset with every plane full, and a first insert into each bank that supersedes its own slot
     reset_pool(4);
     sweep_current();
     commit_now();
-    push_fill(SLOTS + 1);
+    kept = kept_own_slot;
+    push_replace_first();
+    push_fill(SLOTS);
     no_slot_expected += full;
     sweep_current();
     run_until_idle();
+    if (kept_own_slot - kept != full)
+      error($sformatf("%0d inserts were given the slot that they supersede, expected %0d", kept_own_slot - kept, full));
     commit_now();
     sweep_current();
     if (model.no_slot_completions != no_slot_expected)
