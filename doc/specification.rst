@@ -701,7 +701,14 @@ Channel                         at most 12 um, pins on track               11.88
 Top die                         2 x 221.94 + 50.06, 2 x 157.68 + 11.88      493.94 x 328.32 um
 ==============================  =========================================  ================
 
-The partition's die is 34,996 um2 and the top's 162,169 um2. The far pin
+The partition's die is 34,996 um2 and the top's 162,169 um2. The bank slot
+lines came after the freeze and added 535 um2 of cells (39,663 cells at
+synthesis, 6,505 um2 with scan flops), so the frozen core now starts at
+54.6%, 1.6 points over the target of 53%. Keeping 53% would have taken
+either a die of 36,014 um2, past the frozen outline and the top's
+arrangement, or 17 rows of the 32-row routing strip along the outer edge,
+which overflowed 7,673 tracks at global route beside bank 7 (both in run
+R20). The far pin
 channel is about 197 um from the spine edge, against 150 um at 6 banks.
 
 Pins, grid and budgets
