@@ -334,6 +334,62 @@ partition's: setup +25.2 ps, hold +11.3 ps, drop 0.72% and 0.67% against
 at the port registers, the port budgets above, scan shift through every chain,
 the four-state reset run and the layout targets) pass on the same build.
 
+Eight-bank derivative
+---------------------
+
+The derivative ``pool_b8`` has 8 banks in each cluster (``BANKS`` = 8, 32
+banks, 37 SRAMs) and the same ports, port timing, clock, reset, scan and power
+rules as ``pool``. Only its outline, its cell names and the figures below
+differ. Its partition is ``cluster_b8``, in the same four placements. Each
+port behaves as in ``pool``: the lookup port registers take the valid bits
+ungated, and the first distribution stage drops a request sampled in reset
+one edge later (*Sabal-TUE specification*, section Reset).
+
+============================  ==========================  ==========================
+Item                          ``pool_b8``                 ``cluster_b8``
+============================  ==========================  ==========================
+Die                           493.94 x 328.32 um          221.94 x 157.68 um
+Spine, channel                50.06 um, 11.88 um
+Banks and SRAMs               32 banks, 37 SRAMs          8 banks
+Setup at SS, hold at FF       +21.7 ps, +11.4 ps (R20)    +10.6 ps, +14.7 ps (R20)
+============================  ==========================  ==========================
+
+The port budgets of ``cluster_b8`` are those of ``cluster``. The table gives
+the least setup and the least hold margin of each interface in each
+placement, in ps, from the flat timing of run R20 with SPEF at SS (setup) and
+FF (hold).
+
+============  ===================  ==============  ==============  ==============  ==============
+Interface     Budget               R0              MY              MX              R180
+============  ===================  ==============  ==============  ==============  ==============
+``req_``      430 ps               +170.5 / +25.7  +130.4 / +25.9  +156.5 / +28.0  +156.9 / +27.3
+``rsp_``      430 ps               +327.1 / +40.7  +322.5 / +42.0  +247.5 / +45.2  +238.5 / +44.6
+``wr_``       430 ps               +58.5 / +42.3   +107.7 / +47.0  +81.7 / +44.4   +90.3 / +31.0
+``ret_``      430 ps               +48.2 / +59.8   +20.5 / +42.9   +36.3 / +66.9   +37.7 / +67.3
+``scan_out``  650 ps               +38.0 / +98.6   +14.5 / +132.1  +53.4 / +98.6   +16.5 / +108.5
+``rst_n``     150 ps               +51.2 / +26.2   +54.4 / +25.8   +50.7 / +28.8   +55.2 / +22.7
+============  ===================  ==============  ==============  ==============  ==============
+
+``scan_in`` and ``scan_en`` are not timed flat, as in ``pool``. The least
+setup margins lie on the chain outputs of the east copies (``scan_out[0]``
+of MY and ``scan_out[3]`` of R180), which run about 277 um to the west scan
+pins.
+
+``make CONFIGURATION=b8 handoff`` writes the derivative's views under
+``build/b8/handoff/pool_b8/`` and ``build/b8/handoff/cluster_b8/``, with the
+same contents as the table under Hand-off views, and ``make CONFIGURATION=b8
+handoff-check`` reads each one back (R20).
+
+``cluster_b8`` is signed off in R20 and passes the release bars. ``pool_b8``
+is not signed off. Sign-off's DRC finds 36 markers of rule M4.S.2 inside the
+north-east copy of the partition, where signal wires end 24 nm from the
+trimmed M4 pads of the grid's vias on bank 7's supply pins, and its clock
+check finds 7 clock pins of the allocator over 60 ps of slew at TT. Every
+other check of the top passes, as do the flat timing, clock arrival, port
+budgets, scan shift and four-state runs above. The partition's starting
+utilization is 54.56% against 53%, since its outline was frozen before the
+bank slot lines were added.
+
 Known limits
 ------------
 

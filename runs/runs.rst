@@ -44,6 +44,10 @@ R18d   673745e  clus. b8  slack and slew     +35.5      0         +13.6     360 
 R18e   093f022  clus. b8  slack and slew     -9.0       -9        +12.1     338             n/a    7,326
 R19    2b76628  clus. b8  sign-off, failed   +21.7      0         +12.6     n/a             0      7,326
 R19    2b76628  pool b8   slack, slew, LVS   +1.0       0         +10.9     28,875          n/a    6,802
+R20a   4d90c6f  clus. b8  global route       n/a        n/a       n/a       7,673 (9%)      n/a    n/a
+R20    998e74a  clus. b8  sign-off, passed   +10.6      0         +14.7     1,064           0      7,534
+R20    998e74a  pool b8   sign-off, failed   +21.7      0         +11.4     11,641          36     6,525
+R21    4d90c6f  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
@@ -85,3 +89,9 @@ first full pass of both levels to GDS, sign-off and the project scripts,
 not signed off. R17 rebuilt release 1.0's configuration from a clean
 checkout after the derivative's changes, to show its netlists and final DEFs
 unchanged.
+
+R20 is the derivative's closure run from a clean checkout, with the
+partition at its frozen outline; R20a is its trial of a narrower routing
+strip, whose script change was not committed. R21 rebuilt release 1.0's
+configuration at the derivative's closure, with its netlists and final DEFs
+equal to R14's.

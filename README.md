@@ -16,6 +16,101 @@ drawn as blocks around the central spine. A second picture shows the routed
 partition with its row of six banks (in the same folder). Both pictures are
 made by the flow's picture scripts (`make pool-final`, `make cluster-final`) and scaled down.
 
+## Release 1.1
+
+Release 1.1 adds the eight-bank derivative, `cluster_b8` and `pool_b8`, beside
+release 1.0, which it leaves as it was. The derivative was built in run R20
+on a clean clone of commit 4d90c6f, which was moved forward to 998e74a
+before the top's sign-off. The commits in between change only sign-off's
+pending list and the testbench, so no stage of the layout ran again, and
+the sign-off runs read the testbench of 998e74a. The commits after 998e74a
+carry R20's records and documents only.
+
+Release 1.0's configuration is unchanged in release 1.1. At commit 4d90c6f a
+clean checkout gave R14's two synthesized netlists and two final DEFs byte
+for byte (run R21), and the later commits change only sign-off's pending
+list, the testbench and documents, which no stage of the release reads. Its
+R14 sign-off therefore stands.
+
+R20 ran one `make signoff-b8 SIGNOFF_FLAGS=--record` on a clean checkout with
+an empty build folder (8 threads). The partition's first run failed only on
+two pending rows that R19 had left and that nothing failed under any more.
+With those rows removed the same command was run again on the same build.
+It stopped when the top failed, and the project scripts were then run with
+`make CONFIGURATION=b8 -k signoff-scripts` on the same build.
+The verdicts of that run, and of the partition's release bars on the same
+build:
+
+    SIGNOFF PASS cluster_b8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL pool_b8 (not signed off): 27 passed; failed: drc, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster_b8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition is signed off and passes the release bars, on the DRC
+windows that sign-off drew (see the first open item). The top is not
+signed off: its release run was stopped once the recorded run had failed. Of
+the top's 29 judged checks, DRC and the clock check fail, and release 1.1
+therefore ships `pool_b8` from R20's routed database with the misses below.
+
+| Target | Limit | `cluster_b8` | `pool_b8` |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | setup +10.6 ps, hold +14.7 ps (FF) | setup +21.7 ps, hold +11.4 ps (FF) |
+| Lookup latency | 8 for every bank | 8 cycles minimum and maximum in every bench run | |
+| Update rate | at least 95% with all ports busy | 98.8% (workload), 97% at busy runs | |
+| Skew at partition port registers | 40 ps of the mean | 20.8 ps from the mean | flat over the four copies: 20.1 ps from the mean, spread 39.9 ps (SS); 29.4 ps, 45.1 ps (FF) |
+| Static IR drop, per rail | 0.75% partition, 1.75% top | 0.59% VDD, 0.52% VSS | 1.17% VDD, 1.26% VSS |
+| Slew, capacitance | 227 ps at SS | no pin over | no pin over |
+| Clock slew | 60 ps | passed | 7 pins over at TT (143.2 ps), failed |
+| DRC, LVS | clean | DRC passed (74 of 368 windows), LVS passed | DRC failed (M4.S.2, 36 markers in 330 of 1,650 windows), LVS passed |
+| Outline (frozen) | 35,000 um2 and 162,200 um2 | 221.94 x 157.68 um, 34,995 um2 | 493.94 x 328.32 um, 162,169 um2 |
+| Partition starting utilization | 53% | 54.56%, missed (see below) | |
+| Plain channels | at most 12 um | | 11.88 um |
+| SLVT share | at most 28% | 10.7% | 16.8% (11.7% together) |
+| Flat timing, both levels with their SPEF | met in both modes | | setup +13.0 ps (func SS), hold +3.6 ps (FF); shift setup +6.13 ns |
+| Port budgets, four placements | met | least setup +14.5 ps (MY, `scan_out[0]`), least hold +22.7 ps (R180, `rst_n`) | |
+| Scan shift through every chain, routed netlists | no error | 4 chains, 7,879 flops | 20 chains, 40,619 flops, 0 errors |
+| Four-state run after reset | no unknown control output | 0 unknown samples in 3,000 cycles | |
+
+What is closed in release 1.1: every sign-off check of the partition, and at
+the top setup, hold, slew, LVS, the grid and drop, the bench with its
+coverage and mutants, and every project script but one. What is open:
+
+- The top's DRC finds 36 markers of M4.S.2 (40 nm between M4 shapes) in
+  the north-east copy of the partition, beside bank 7's supply pins. There
+  the grid's via array has an M4 pad cut back to its row of cuts, and a
+  signal wire ends 24 nm from the pad's end: the router keeps the technology
+  LEF's end-of-line rule against the bank's whole pin, which has no layout.
+  The partition's own DRC samples did not reach the place, so the
+  partition's GDS has the same fault, and its sign-off pass holds only for
+  the windows drawn. The fix, an M4 keep-out of 40 nm beyond such pads for
+  the router at both levels, is not made.
+- The top's clock check finds 7 clock pins over 60 ps of slew at TT (143.2
+  ps), on one leaf of the allocator's bank 11 clock gate whose registers lie
+  from the spine to the east channel. It is not repaired.
+- The partition's starting utilization is 54.56% against 53%. The slot
+  lines added 535 um2 of cells after the outline was frozen. Holding 53%
+  would take either a die of 36,014 um2, past the locked outline of both
+  levels (R19), or 17 of the 32 rows of the routing strip along the outer
+  edge, which overflowed 7,673 tracks at global route (R20a). The frozen die
+  and core were kept (R20 record).
+- The top's mutant check catches 29 of 30 (control 19 of 20). One survivor
+  is the write scheduler's, as in release 1.0. The other is a same-slot
+  term of one bank's slot lines (`rtl/cluster.sv` line 184), which the top
+  cannot reach, since the engine never sends a set and a clear of the same
+  slot to a partition. The partition's own bench catches it. The
+  partition's recorded run, on the testbench of 63bd874, caught 28 of 30;
+  with the slot-line test of 998e74a, a run of sign-off's function checks
+  alone on the partition caught 30 of 30. At a release only the top's bench
+  counts for the partition, which then catches 26 of 30, one above the bar.
+
+To rebuild release 1.1's derivative from a clean checkout:
+
+    make signoff-b8 SIGNOFF_FLAGS=--record   # both levels to GDS, sign-off, project scripts
+    signoff run signoff/cluster_b8.toml --release --out build/release/cluster_b8
+    signoff run signoff/pool_b8.toml --release --out build/release/pool_b8
+    make CONFIGURATION=b8 handoff handoff-check
+
+and release 1.0's configuration as in the next section.
+
 ## Release 1.0
 
 Release 1.0 is commit 30b0890. Run R14 built it from a clean checkout with
@@ -101,7 +196,8 @@ not. Each is shown failing on a bad case in `tests/cases`.
 Both levels are signed off in one `make signoff` from a clean checkout (run
 R14), every project script passes on the same build, and both levels pass
 sign-off's release bars. The verdict lines are in the release section above,
-and the R14 record gives the account. `signoff/pending` is empty.
+and the R14 record gives the account. `signoff/pending` holds no row of
+release 1.0.
 
 The rest of the state at this commit:
 
@@ -143,60 +239,22 @@ The derivative is the planned configuration of the statement: 8 banks in
 each cluster, 32 banks and 37 SRAMs, with the same interface, function,
 clocks, modes and targets. It is built from the same sources as release 1.0
 under its own cell names, `cluster_b8` and `pool_b8`, with its own build
-folder (`build/b8`) and sign-off configurations. The commits that add it
-change RTL, scripts and make files that the release shares, but not what the
-release builds: at commit 8c6d297 both levels of the release configuration,
-rebuilt from a clean checkout, gave the synthesized netlists and the final
-DEFs of R14 byte for byte (run R17).
+folder (`build/b8`) and sign-off configurations. Its state is given in the
+Release 1.1 section above.
 
     make bench-b8                     # its testbench through sign-off's bench check (also in CI)
     make signoff-b8                   # both levels to GDS, their sign-off and the project scripts
 
-Its first full pass (run R16) laid both levels out to GDS and ran sign-off
-and every project script on them. It is not signed off:
+![The routed eight-bank top level](doc/images/pool_b8.png)
 
-    SIGNOFF FAIL cluster_b8 (not signed off): 25 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    SIGNOFF FAIL pool_b8 (not signed off): 24 passed; failed: drc; open: lvs, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+The routed top of run R20; the partition's picture (`doc/images/cluster_b8.png`)
+shows its row of eight banks. Both are made by the flow's picture scripts and
+scaled down.
 
-| Item | `cluster_b8` | `pool_b8` | Run |
-|---|---|---|---|
-| Outline, frozen | 221.94 x 157.68 um, core 219.78 x 147.96 um at 52.9% | 493.94 x 328.32 um, spine 50.06 um, channels 11.88 um | R15, R16 |
-| Cells, synthesized and placed | 36,704; 53,110 | 23,448; 45,224 | R16 |
-| Setup, SS (sign-off) | -29.2 ps, 48 endpoints | -13.1 ps, 6 endpoints | R16 |
-| Hold, FF (sign-off) | +13.0 ps | +10.6 ps | R16 |
-| Slew over 227 ps | 64 pins | 41 pins | R16 |
-| Static drop, VDD / VSS | 0.47% / 0.39% | 1.16% / 1.36% (together 1.63% / 1.76%) | R16 |
-| DRC, LVS | passed | failed (4 rules, M4, in the spine); 1 short | R16 |
-| Lookup latency, update rate | 8 cycles for every bank and port; 98.8% (workload), 97% (busy runs) | | R16 (bench) |
-| Flat timing | setup -29.5 ps (func SS), hold +4.2 ps | | R16 |
-| Port budgets, four placements | least setup -8.5 ps (MX, `ret_free[29]`), hold +10.4 ps | | R16 |
-| Clock arrival, scan shift, four-state run, layout targets | passed | | R16 |
-
-What is closed: the arrangement (one row of four pairs, chosen over banks two
-high by trial placement, R15), the outline, the grids (both within their
-drop shares), the bench, coverage and equivalence at 8 banks, the scan chains
-and the layout targets. What is open, each in `signoff/pending` with its
-figure and cause: the partition's valid-plane read of a lookup (edge 4 to 5),
-which crosses the strip under the bank row out and back and misses by 29 ps,
-the slew misses on long repair nets at both levels, the reset input to the
-north port registers of the top, four M4 rules of DRC in the congested middle
-of the top's spine, one LVS short in the top, one port budget of the MX copy,
-and the record and levels items that follow from these.
-Sign-off's mutant check catches 30 of 30 and 20 of 20 on `cluster_b8` (28
-of 30 by the top's bench alone) and 29 of 30 and 19 of 20 on `pool_b8` in
-R16, and again on the committed testbench; the top's two survivors are the
-release's write-scheduler survivor and one bit of the retire sequencer's
-blocked-word mask (both in the R16 record).
-The protocol models hold a single bank at their smallest size, so they do not
-depend on the bank count and were not run again. CI with the derivative's
-testbench passed on a clean clone of commit 98dceff with an empty home folder
-in 952 s.
-
-### Closure work after the first pass (runs R18 and R19)
-
-Release 1.1 is not made: neither derivative level is signed off from a clean
-checkout. The changes since R16, each of which leaves release 1.0's netlists
-and layout as they were:
+Its first full pass (run R16) missed setup in the partition by 29.2 ps on
+the valid-plane read, with slew, DRC, LVS, reset and port-budget misses at
+the top. The changes since, each of which leaves release 1.0's netlists and
+layout as they were:
 
 - each bank decodes its own slot lines from its own copy of the operation
   registers (package constant `BANK_SLOT_LINES`), which keeps each bank's
@@ -206,20 +264,17 @@ and layout as they were:
   which removes R16's reset miss without changing any port's behaviour;
 - chains keep each clock gate's flops together in each wedge (hold buffers at
   the partition's clock tree 712 against 3,017);
-- the grid's unnamed via arrays get trimmed M4 pads, which removes the top's
+- the grid's unnamed via arrays get trimmed M4 pads, which removed the top's
   LVS short and three of its four M4 DRC rules;
 - an ECO stage on the routed database of both levels (`ECO_REPAIR` = 0 in the
-  release configuration);
+  release configuration), with the plain rounds at the top;
 - the top's staging SRAM pairs stand clear of the partitions' write and
-  retire pins (judged at global route only).
+  retire pins;
+- the partition is held at its frozen outline (`CLUSTER_DIE_SIZE`).
 
-R19's partition passes every sign-off check but the locked die-area goal
-(36,014 um2 against 35,000, since the outline grew with the slot lines'
-cells) and the record; setup +21.7 ps, hold +12.6 ps, no slew pin. R19's top,
-built on R18e's routing, meets setup and LVS but keeps 85 slew pins and,
-on R18e's top, 46 M4.S.2 markers inside one partition. Flat timing over both
-levels reads -19.6 ps setup. Every open item is in `signoff/pending`, and the
-records are `runs/r18_b8_slot_lines.rst` and `runs/r19_b8_eco.rst`.
+The records are in `runs/` (R16 to R21). The protocol models hold a single
+bank at their smallest size, so they do not depend on the bank count and were
+not run again.
 
 ## Using the repository
 
@@ -248,6 +303,9 @@ runs.
 handoff-check` reads each one back. The Liberty views time paths through the
 bank macros, whose models are typical only, so their figures are estimates.
 The kit's SRAM cells have no layout, so they are empty in both GDS files.
+The derivative's views are built and read back in the same way with
+`CONFIGURATION=b8`, under `build/b8/handoff/cluster_b8/` and
+`build/b8/handoff/pool_b8/` (R20).
 
 | View | File (`build/handoff/`) | Built by | Read back by |
 |---|---|---|---|
