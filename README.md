@@ -109,7 +109,9 @@ To rebuild release 1.1's derivative from a clean checkout:
     signoff run signoff/pool_b8.toml --release --out build/release/pool_b8
     make CONFIGURATION=b8 handoff handoff-check
 
-and release 1.0's configuration as in the next section.
+and release 1.0's configuration as in the next section. CI (`.ci/run`, which
+calls `make ci`) passed on a clean clone of commit 587ab2c with an empty home
+folder in 20 minutes.
 
 ## Release 1.0
 
