@@ -382,8 +382,9 @@ handoff-check`` reads each one back (R20).
 
 ``cluster_b8`` is signed off in R20 and passes the release bars. ``pool_b8``
 is not signed off. Sign-off's DRC finds 36 markers of rule M4.S.2 inside the
-north-east copy of the partition, where signal wires end 24 nm from the
-trimmed M4 pads of the grid's vias on bank 7's supply pins, and its clock
+north-east copy of the partition, where the wires that land on bank 7's
+signal pins end 24 nm from the trimmed M4 pads of the grid's vias at the ends
+of its supply pins, and its clock
 check finds 7 clock pins of the allocator over 60 ps of slew at TT. Every
 other check of the top passes, as do the flat timing, clock arrival, port
 budgets, scan shift and four-state runs above. The partition's starting

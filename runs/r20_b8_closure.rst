@@ -110,18 +110,26 @@ Sign-off failed on two checks:
 
 - **M4.S.2.** The 36 markers lie in the north-east copy of the partition
   (``u_cluster1``, MY), along the pin edge of bank 7 at x 319.77 um, as in
-  R18e. There the grid's via array joins an M5 strap to the bank's M4 supply
-  pin, and its M4 pad is cut back to its row of cuts (120 x 24 nm). A signal
-  wire on the same track ends 24 nm from the pad's end. The router sees the
-  bank's whole LEF pin there and keeps the technology LEF's end-of-line
-  spacing, while the deck asks for 40 nm between M4 shapes; the bank has no
-  layout, so only the pad is drawn. The partition's own DRC passed on 74 of
-  its 368 windows, none of which reached the place, so the partition's
-  layout has the same fault. The same pattern stands at the east edge of the
-  top's bitmap SRAM (x 246.92 um, 62 markers in 7 windows), where sign-off
-  draws the SRAM's LEF pins and does not judge the markers. The fix is a
-  keep-out on M4 of 40 nm beyond the end of each such pad and pin, for the
-  router, at both levels; it was not made in this session.
+  R18e. The kit's memory LEF draws each signal pin from the macro's edge to
+  24 nm inside it, and each supply pin from 48 nm inside, so a signal pin
+  and a supply pin on one row stand 24 nm apart end to end. Where an M5
+  strap crosses the supply pin's end, the grid puts a via array there, whose
+  M4 pad is cut back to its row of cuts (120 x 24 nm). The memory has no
+  layout, so the GDS holds only that pad and the router's wire that lands on
+  the signal pin, 24 nm apart, where the deck asks for 40 nm. The partition
+  alone shows the same 34 pairs at x 174.14 to 174.17 um (bank 7's pin
+  edge), so its layout has the fault; its own DRC passed on 74 of its 368
+  windows, none of which reached the place. The same pattern stands at the
+  east edge of the top's bitmap SRAM (x 246.92 um, 62 markers in 7 windows),
+  where sign-off draws the SRAM's LEF pins and does not judge the markers.
+  The fix is to keep the grid's via arrays off the first few hundred nm of
+  each memory supply pin, at both levels, where other straps join the pin
+  anyway.
+- **A trial that did not help (R20b).** M4 blockages 48 nm long beyond both
+  ends of every trimmed pad (5,694 of them) left the 34 pairs in place,
+  since the wire is the signal pin's own landing, and detailed routing took
+  35 minutes at 6 threads against 10; the partition then ended at -89.3 ps
+  after the ECO stage. The change was not kept.
 - **Clock slew at TT.** One leaf of the allocator's bank 11 clock gate
   drives seven registers spread from the spine (x 252 um) to the east
   channel (x 291 um, y 163 um), where the three ``word_number`` registers
@@ -242,3 +250,6 @@ Not run or not judged
   windows that sign-off drew; no other window was checked.
 - The top's work-folder copy (6 threads) gave the same final DEF as the
   clean checkout (SHA-1 150dcb8), so its figures are those of this run.
+- The 34 pairs in the partition alone and in R20b were counted by a short
+  KLayout probe of M4 edges closer than 40 nm along x on the partition's
+  GDS, which is not a project check and is not committed.

@@ -47,6 +47,7 @@ R19    2b76628  pool b8   slack, slew, LVS   +1.0       0         +10.9     28,8
 R20a   4d90c6f  clus. b8  global route       n/a        n/a       n/a       7,673 (9%)      n/a    n/a
 R20    998e74a  clus. b8  sign-off, passed   +10.6      0         +14.7     1,064           0      7,534
 R20    998e74a  pool b8   sign-off, failed   +21.7      0         +11.4     11,641          36     6,525
+R20b   47a6609  clus. b8  ECO, pad blockage  -89.3      -2,224    +15.2     1,213           n/a    n/a
 R21    4d90c6f  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
@@ -92,6 +93,8 @@ unchanged.
 
 R20 is the derivative's closure run from a clean checkout, with the
 partition at its frozen outline; R20a is its trial of a narrower routing
-strip, whose script change was not committed. R21 rebuilt release 1.0's
+strip, and R20b its trial of M4 blockages beside the trimmed via pads (6
+threads, flow's figures after the ECO stage); neither script change was
+committed. R21 rebuilt release 1.0's
 configuration at the derivative's closure, with its netlists and final DEFs
 equal to R14's.

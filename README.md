@@ -75,14 +75,16 @@ the top setup, hold, slew, LVS, the grid and drop, the bench with its
 coverage and mutants, and every project script but one. What is open:
 
 - The top's DRC finds 36 markers of M4.S.2 (40 nm between M4 shapes) in
-  the north-east copy of the partition, beside bank 7's supply pins. There
-  the grid's via array has an M4 pad cut back to its row of cuts, and a
-  signal wire ends 24 nm from the pad's end: the router keeps the technology
-  LEF's end-of-line rule against the bank's whole pin, which has no layout.
-  The partition's own DRC samples did not reach the place, so the
-  partition's GDS has the same fault, and its sign-off pass holds only for
-  the windows drawn. The fix, an M4 keep-out of 40 nm beyond such pads for
-  the router at both levels, is not made.
+  the north-east copy of the partition, at bank 7's pin edge. The kit's
+  memory LEF ends each signal pin 24 nm from the supply pin on its row.
+  Where a strap's via array falls on the supply pin's end, its trimmed M4
+  pad and the router's wire that lands on the signal pin are the only shapes
+  drawn, 24 nm apart, since the memory has no layout. The partition's own
+  DRC samples did not reach the place, so the partition's GDS has the same
+  fault, and its sign-off pass holds only for the windows drawn. The fix,
+  keeping the grid's via arrays off the ends of the memory supply pins at
+  both levels, is not made; a trial with M4 blockages beside the pads did
+  not help (R20 record).
 - The top's clock check finds 7 clock pins over 60 ps of slew at TT (143.2
   ps), on one leaf of the allocator's bank 11 clock gate whose registers lie
   from the spine to the east channel. It is not repaired.
