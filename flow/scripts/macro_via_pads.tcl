@@ -82,3 +82,41 @@ foreach net [$block getNets] {
   }
 }
 puts "macro pin vias: $count drawn again"
+
+# PIN ENDS
+# The memory LEF ends each signal pin 24 nm from the supply pin on its row, and a via
+# array on the supply pin's end puts an M4 pad there, 24 nm from the signal pin's landing
+# wire (M4.S.2, R20). Arrays within 0.3 um of a memory's edge are removed; the straps
+# that cross the whole pin join it.
+if {[info exists ::env(MACRO_PIN_END_VIAS)] && !$::env(MACRO_PIN_END_VIAS)} {
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set near 300
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [$via hasParams] || [$via getBottomLayer] eq "NULL"} continue
+        if {[[$via getBottomLayer] getName] ne "M4"} continue
+        lassign [$box getViaXY] x y
+        foreach edge $edges {
+          lassign $edge x0 y0 x1 y1
+          if {$y < $y0 || $y > $y1} continue
+          if {abs($x - $x0) < $near || abs($x - $x1) < $near} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "macro pin vias: $removed arrays at memory pin ends removed"
+}
