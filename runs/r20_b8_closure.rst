@@ -130,6 +130,14 @@ Sign-off failed on two checks:
   since the wire is the signal pin's own landing, and detailed routing took
   35 minutes at 6 threads against 10; the partition then ended at -89.3 ps
   after the ECO stage. The change was not kept.
+- **The fix, tried (R20c).** The pad step now removes the 110 via arrays
+  within 0.3 um of a bank's edge (``MACRO_PIN_END_VIAS = 0`` in the
+  partition's configuration, commit bdeed04); the straps that cross the whole
+  pin still join it. The partition laid out at 8 threads has no M4 pair
+  closer than 40 nm along x in its GDS (R20: 34). Its response leg read
+  -205.1 ps at global route and -48.1 ps after the ECO stage (flow's
+  extraction), against -75.1 and +8.2 ps in R20, so that leg needs its own
+  fix before the next full pass. Neither sign-off nor LVS was run on R20c.
 - **Clock slew at TT.** One leaf of the allocator's bank 11 clock gate
   drives seven registers spread from the spine (x 252 um) to the east
   channel (x 291 um, y 163 um), where the three ``word_number`` registers

@@ -48,6 +48,7 @@ R20a   4d90c6f  clus. b8  global route       n/a        n/a       n/a       7,67
 R20    998e74a  clus. b8  sign-off, passed   +10.6      0         +14.7     1,064           0      7,534
 R20    998e74a  pool b8   sign-off, failed   +21.7      0         +11.4     11,641          36     6,525
 R20b   47a6609  clus. b8  ECO, pad blockage  -89.3      -2,224    +15.2     1,213           n/a    n/a
+R20c   bdeed04  clus. b8  ECO, pin-end vias  -48.1      -161      +13.1     1,344           n/a    n/a
 R21    4d90c6f  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
@@ -94,7 +95,8 @@ unchanged.
 R20 is the derivative's closure run from a clean checkout, with the
 partition at its frozen outline; R20a is its trial of a narrower routing
 strip, and R20b its trial of M4 blockages beside the trimmed via pads (6
-threads, flow's figures after the ECO stage); neither script change was
-committed. R21 rebuilt release 1.0's
+threads, flow's figures after the ECO stage), whose change was not kept.
+R20c tried the removal of the via arrays at the memory pin ends (commit
+bdeed04), with the flow's figures after the ECO stage. R21 rebuilt release 1.0's
 configuration at the derivative's closure, with its netlists and final DEFs
 equal to R14's.

@@ -23,8 +23,12 @@ release 1.0, which it leaves as it was. The derivative was built in run R20
 on a clean clone of commit 4d90c6f, which was moved forward to 998e74a
 before the top's sign-off. The commits in between change only sign-off's
 pending list and the testbench, so no stage of the layout ran again, and
-the sign-off runs read the testbench of 998e74a. The commits after 998e74a
-carry R20's records and documents only.
+the sign-off runs read the testbench of 998e74a. Release 1.1 is commit
+3759c25: the commits from 998e74a to it carry R20's records and documents
+only. Commit bdeed04, after the release, removes the via arrays at the ends
+of the partition's memory supply pins, the cause of the top's DRC miss
+below; it has been tried on the partition alone (run R20c) and is not signed
+off, so `make signoff-b8` at a later commit no longer rebuilds R20.
 
 Release 1.0's configuration is unchanged in release 1.1. At commit 4d90c6f a
 clean checkout gave R14's two synthesized netlists and two final DEFs byte
@@ -81,10 +85,12 @@ coverage and mutants, and every project script but one. What is open:
   pad and the router's wire that lands on the signal pin are the only shapes
   drawn, 24 nm apart, since the memory has no layout. The partition's own
   DRC samples did not reach the place, so the partition's GDS has the same
-  fault, and its sign-off pass holds only for the windows drawn. The fix,
-  keeping the grid's via arrays off the ends of the memory supply pins at
-  both levels, is not made; a trial with M4 blockages beside the pads did
-  not help (R20 record).
+  fault, and its sign-off pass holds only for the windows drawn. A trial
+  with M4 blockages beside the pads did not help. Removing the grid's via
+  arrays at the ends of the memory supply pins (commit bdeed04, after the
+  release) left no such pair in the partition's GDS in trial R20c, whose
+  setup after the ECO stage was -48.1 ps; it is not signed off. The top's
+  bitmap SRAM has the same pattern, which sign-off does not judge.
 - The top's clock check finds 7 clock pins over 60 ps of slew at TT (143.2
   ps), on one leaf of the allocator's bank 11 clock gate whose registers lie
   from the spine to the east channel. It is not repaired.
