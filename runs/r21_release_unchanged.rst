@@ -36,7 +36,10 @@ The logs show why each change leaves the release alone:
   143.10 um at 53.0%``.
 
 The commits after 4d90c6f change only sign-off's pending list, the
-testbench and documents, which no stage of the release reads. The
+testbench and documents, which no stage of the release reads, and (commit
+bdeed04) add a branch to the via pad script that only the derivative's
+partition turns on (``MACRO_PIN_END_VIAS``); the release was not rebuilt
+after it. The
 partition's hand-off views were not compared byte for byte with R14's,
 since R17 did not record their sums; the top, which reads them, gave R14's
 final DEF. The GDS files were not compared, since the stream writer stamps

@@ -33,8 +33,9 @@ off, so `make signoff-b8` at a later commit no longer rebuilds R20.
 Release 1.0's configuration is unchanged in release 1.1. At commit 4d90c6f a
 clean checkout gave R14's two synthesized netlists and two final DEFs byte
 for byte (run R21), and the later commits change only sign-off's pending
-list, the testbench and documents, which no stage of the release reads. Its
-R14 sign-off therefore stands.
+list, the testbench, documents and a branch of the via pad script that only
+the derivative's partition turns on (commit bdeed04). Its R14 sign-off
+therefore stands.
 
 R20 ran one `make signoff-b8 SIGNOFF_FLAGS=--record` on a clean checkout with
 an empty build folder (8 threads). The partition's first run failed only on
