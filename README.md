@@ -119,8 +119,8 @@ To rebuild release 1.1's derivative from a clean checkout:
     make CONFIGURATION=b8 handoff handoff-check
 
 and release 1.0's configuration as in the next section. CI (`.ci/run`, which
-calls `make ci`) passed on a clean clone of commit 587ab2c with an empty home
-folder in 20 minutes.
+calls `make ci`) passed on clean clones of commits 587ab2c and 7ed010e with
+an empty home folder, in 20 and 18.5 minutes.
 
 ## Release 1.0
 
