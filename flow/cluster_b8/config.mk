@@ -35,9 +35,9 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/cluster_taps.tcl
 export PDN_TCL = $(DESIGN_DIR)/../scripts/cluster_pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/macro_via_pads.tcl
-# Via arrays at the ends of the banks' supply pins stand 24 nm from the signal pins'
-# landing wires (M4.S.2 at the top of R20), so the pad step removes them.
-export MACRO_PIN_END_VIAS = 0
+# The pad step can also remove the via arrays at the ends of the banks' supply pins,
+# which stand 24 nm from the signal pins' landing wires (MACRO_PIN_END_VIAS = 0). The
+# layout built with that switch missed the response leg, so it stays off.
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
