@@ -216,7 +216,7 @@ interface*, section Parameters, and the testbench drives each at its limit.
      - 64 cycles
      - Keep no bank busy for more than I consecutive cycles.
    * - B
-     - 4 cycles
+     - 4 cycles (3 at 6 banks)
      - Keep busy runs of a bank to at most B cycles wherever the 95% update
        rate is needed.
    * - One lookup per bank
@@ -245,8 +245,11 @@ Figure                                Rules it rests on     Measured (R10)
 ====================================  ====================  ==================================
 Lookups see their own epoch's table   S, R                  every bench run passes
 At least 95% of cycles place a write  B, update traffic     98.5% on the workload, 96.3% at
-                                                            busy runs of 4 cycles
-Oldest write placed in I + 1 cycles   I, completions taken  65 cycles
+                                                            busy runs of 4 cycles, the ports
+                                                            changing bank together
+Oldest write placed in I + 1 cycles   I, completions        65 cycles
+                                      taken, no retire
+                                      reading the bank
 ====================================  ====================  ==================================
 
 An old epoch is declared drained at most R + S + 3 = 275 cycles after the

@@ -16,8 +16,8 @@ Parameters
 ----------
 
 The package ``pool_pkg`` holds the only sizing parameter. The numbers S, R, I
-and B are promises between the pool and the switch, and the testbench drives
-them at their limits.
+and B are promises between the pool and the switch. The testbench drives S, R
+and I at their limits, and busy runs of 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ them at their limits.
        one bank busy. The switch must honour it. It bounds forward progress of
        writes.
    * - B
-     - 4 cycles
+     - 4 cycles (3 at 6 banks)
      - Longest busy run of one bank under which the update rate of 95% is
        promised (see Update rate).
 
@@ -183,7 +183,8 @@ slot. Lookups never see writes that are not yet committed.
 Configuration packets
 ---------------------
 
-Every beat of ``cfg_in_data`` is one packet.
+Every beat of ``cfg_in_data`` is one packet. A beat that has not been taken
+may be changed or withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +251,12 @@ Completions
      - The packet's tag.
    * - 39:38
      - ``cluster``
-     - Write: as in the packet. Commit: 0.
+     - Write: as in the packet, whatever the status. Commit and other opcodes:
+       0.
    * - 37:35
      - ``bank``
-     - Write: as in the packet. Commit: 0.
+     - Write: as in the packet, whatever the status. Commit and other opcodes:
+       0.
    * - 34
      - ``inserted``
      - Write: 1 when ``slot`` holds the new entry.
@@ -262,8 +265,8 @@ Completions
      - Write: the slot that holds the new entry. 0 when ``inserted`` is 0.
    * - 25:23
      - ``epoch``
-     - Write: the first epoch in which the write is visible. Commit: the new
-       value of ``epoch_cur``.
+     - Write: ``epoch_cur`` + 1 at its completion, whatever the status. Commit:
+       the new value of ``epoch_cur``. Other opcodes: 0.
    * - 22:0
      - reserved
      - 0.
@@ -271,7 +274,8 @@ Completions
 Every packet gets exactly one completion. A write completes when it is placed.
 Writes complete in the order of placement, which may differ from the order of
 the stream, so the tag tells them apart. A commit completes in the cycle in
-which ``epoch_cur`` changes, after the completions of every write ahead of it.
+which ``epoch_cur`` changes, and its completion is offered from that cycle,
+once every older completion has been taken.
 
 A write whose bank has no free slot, with ``insert`` at 1, completes at once
 with status 1 and changes nothing; its ``supersede`` is dropped with it, so
@@ -281,20 +285,25 @@ status 3 and changes nothing.
 
 ``cfg_cpl_data`` holds its value while ``cfg_cpl_valid`` is 1 and
 ``cfg_cpl_ready`` is 0. When ``cfg_cpl_ready`` stays low, completions wait in
-a buffer of 4 entries.
-When that is full, the pool places no write and takes no commit until it
-drains, and ``cfg_in_ready`` falls once the staging buffer is full.
+a buffer of 4 entries. While ``cfg_cpl_ready`` is 0, the pool takes no further
+packet from the window once three completions wait; one already on its way can
+still fill the fourth entry. The staging buffer then fills, and
+``cfg_in_ready`` falls once it is full.
 
 Update rate
 -----------
 
-The staging buffer holds 64 packets. The four oldest writes form a lookahead
-window. In each cycle the engine places the oldest write in the window whose
-bank has no lookup in the slot in which the write reaches it. At most one write
-is placed per cycle, over all clusters.
+The staging buffer holds 64 packets. A packet frees its entry when it leaves
+the window, in whatever order. ``cfg_in_ready`` is registered and counts a beat
+in every cycle in which it is 1, so while 63 packets are held and none is
+offered it is 1 only in every other cycle. The four oldest writes form a
+lookahead window. In each cycle the engine places the oldest write in the
+window whose bank has no lookup in the slot in which the write reaches it. At
+most one write is placed per cycle, over all clusters.
 
-The pool places a write in at least 95% of cycles while writes are waiting,
-all eight ports look up every cycle, and the traffic holds all of these:
+The pool places a write in at least 95% of cycles, as a mean over many
+batches, while writes are waiting, all eight ports look up every cycle, and the
+traffic holds all of these:
 
 - any four consecutive writes name four different banks;
 - no bank is looked up in more than B consecutive cycles, whichever ports
@@ -303,10 +312,13 @@ all eight ports look up every cycle, and the traffic holds all of these:
 
 A write whose bank stays busy is placed within I + 1 cycles after it becomes
 the oldest in the window, since the schedule leaves every bank idle at least
-once in that time. This bound holds while ``cfg_cpl_ready`` is 1. When the
-switch holds completions back, younger writes that complete at once (no slot,
-bad opcode, bad bank) can take the room in the completion buffer ahead of the
-oldest write.
+once in that time. This bound holds while ``cfg_cpl_ready`` is 1 and the retire
+is not reading the bank's words. While it is, inserts to that bank wait, and
+then for the bank's next idle cycle. Counted at the ports, a write that finds
+no packet ahead of it completes within I + 6 cycles of the edge that takes its
+beat. When the switch holds completions back, younger writes that complete at
+once (no slot, bad opcode, bad bank) can take the room in the completion buffer
+ahead of the oldest write.
 
 A bank has no free slot when neither its cached word nor the free-slot bitmap
 holds one at the moment the write is judged. Slots that a running retire is
@@ -332,8 +344,10 @@ draining epoch are looked up, and writes change only the next one.
   least S + 3 cycles have passed since ``epoch_cur`` changed. It is declared
   drained R + S + 3 cycles after that change in any case, since by then no
   packet of the switch can still carry it.
-- Requests sampled from the fourth cycle after the drain condition first holds
-  miss.
+- The condition is judged on the strobes as sampled at the pins. A request
+  with the old epoch sampled before the edge at which it first holds sees the
+  old table; one sampled at that edge or in the three cycles after it may hit
+  or miss; one sampled later misses.
 - Once drained, the old epoch is no longer live, and requests that carry it
   miss. Its superseded slots are then returned to the free pool (retire).
 - A request with an epoch that is neither current nor draining misses.
@@ -379,8 +393,9 @@ Requests that meet
 Reset
 -----
 
-``rst_n`` must stay at 0 for at least 4 cycles. From the second edge at
-which ``rst_n`` is sampled at 0 until it is sampled at 1:
+``rst_n`` must stay at 0 for at least 4 cycles. At the first edge at which
+``rst_n`` is sampled at 0, each output may already take its reset value. From
+the second such edge until ``rst_n`` is sampled at 1:
 
 - responses are all zeros, and requests are ignored;
 - ``cfg_in_ready`` and ``cfg_cpl_valid`` are 0;
@@ -398,7 +413,9 @@ buffer, and marks every slot free. After ``rst_n`` rises:
 - ``cfg_in_ready`` stays 0 while the free-slot bitmap is initialised, and
   rises no later than 300 cycles after ``rst_n``.
 
-A reset in mid-traffic drops every packet in the staging buffer without a
+A reset drops every lookup in flight: a response due from the second edge at
+which ``rst_n`` is sampled at 0 on is all zeros, also after ``rst_n`` rises. A
+reset in mid-traffic drops every packet in the staging buffer without a
 completion, and every completion not yet taken. A beat offered in a cycle in
 which ``rst_n`` is 0 is dropped, whatever ``cfg_in_ready`` shows.
 

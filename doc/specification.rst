@@ -136,8 +136,9 @@ Staging buffer and window
 Configuration packets enter a 64-entry staging FIFO made of four
 ``fakeregfile_64x64``, each holding one 64-bit quarter of a beat.
 ``cfg_in_ready`` is low while the buffer is full, during reset and while the
-bitmap is cleared after reset. The four oldest packets are copied into flops,
-and these form the lookahead window.
+bitmap is cleared after reset; it is registered, with the effect that
+*Sabal-TUE interface*, section Update rate, states. The four oldest packets are
+copied into flops, and these form the lookahead window.
 
 Scheduling
 ~~~~~~~~~~
@@ -216,12 +217,11 @@ count. A count is cleared when its epoch becomes the next epoch, and it is
 trusted from then on if at least R cycles have passed since the end of the
 last reset.
 
-The draining epoch ``d`` is declared drained when all of these hold:
+The draining epoch ``d`` is declared drained when either holds:
 
-- at least S + 3 cycles have passed since the commit;
-- ``count[d]`` is 0;
-- ``count[d]`` is trusted, or at least R + S + 3 cycles have passed since the
-  commit.
+- at least S + 3 cycles have passed since the commit, and ``count[d]`` is
+  trusted and 0;
+- at least R + S + 3 cycles have passed since the commit, whatever the count.
 
 The switch can send an old-epoch start strobe up to S cycles after
 ``epoch_cur`` changes at the pin, and that strobe reaches its count within
@@ -248,10 +248,11 @@ two blocking rules:
 - A retire read of word ``w`` of a bank is not issued while an allocation from
   that bank is in flight (issued, with its plane bit not yet set), or while a
   refill of ``w`` is in flight.
-- From the issue of that read until its free set is written into the bitmap or
-  the cache, the scheduler allocates nothing from word ``w`` of that bank (a
-  bank whose cached word is ``w`` is not eligible for inserts) and starts no
-  refill of ``w``.
+- From one cycle before the retire's first read of a bank's words until the
+  last of their free sets is written into the bitmap or the cache, the
+  scheduler allocates nothing from that bank (the bank is not eligible for
+  inserts) and starts no refill of it. Writes without insert are not held
+  back.
 
 Completions
 ~~~~~~~~~~~
@@ -278,8 +279,8 @@ Update rate
 The promise and the traffic it holds for are given in *Sabal-TUE interface*,
 section Update rate. The figures below are derived from the design and are
 estimates. The workload run of the testbench measures the rate
-(``update_placed_pct``) with R = 256, S at its limit, busy runs of B cycles and
-a commit every 1,024 writes, and also prints the bitmap port occupancy.
+(``update_placed_pct``) with R = 256, S at its limit, busy runs of 1 to 4
+cycles and a commit every 1,024 writes, and also prints the bitmap port occupancy.
 
 Eight lookups a cycle over the 24 banks keep a given bank busy in a third of
 the cycles (8 / (4 x ``BANKS``) in general).
@@ -328,10 +329,14 @@ At 8 banks a run of 8 cycles leaves about 97% before commits and refills, and
 12 cycles already falls below 95%. The estimate is coarse and optimistic,
 since it treats the blocked writes as independent, so we promise 95% only for
 runs of at most B = 4 cycles, where it leaves about 99% and room for the
-commits. The workload run drives runs of B cycles and measures the rate.
+commits. The testbench drives runs of 4 cycles, with the ports changing bank
+together, and measures the rate.
 
 Fewer banks make every bank busier. At 6 banks the same estimate gives about
-99% at B = 4 and 93% at B = 8, so B must be reviewed together with ``BANKS``.
+99% at B = 4 and 93% at B = 8. Ports that change bank together hold a blocked
+write for a whole run, which the estimate leaves out, and at 6 banks B = 4 then
+leaves only about 95%. B is therefore 3 at 6 banks, and must be reviewed
+together with ``BANKS``.
 
 I = 64 only bounds progress. A write whose bank stays busy is placed within
 I + 1 cycles after it becomes the oldest in the window. Runs that long are far

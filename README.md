@@ -60,7 +60,7 @@ therefore ships `pool_b8` from R20's routed database with the misses below.
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV | 888 ps | setup +10.6 ps, hold +14.7 ps (FF) | setup +21.7 ps, hold +11.4 ps (FF) |
 | Lookup latency | 8 for every bank | 8 cycles minimum and maximum in every bench run | |
-| Update rate | at least 95% with all ports busy | 98.8% (workload), 97% at busy runs | |
+| Update rate | at least 95% with all ports busy | 98.8% (workload), 97% at busy runs of 4 cycles, the ports changing bank together | |
 | Skew at partition port registers | 40 ps of the mean | 20.8 ps from the mean | flat over the four copies: 20.1 ps from the mean, spread 39.9 ps (SS); 29.4 ps, 45.1 ps (FF) |
 | Static IR drop, per rail | 0.75% partition, 1.75% top | 0.59% VDD, 0.52% VSS | 1.17% VDD, 1.26% VSS |
 | Slew, capacitance | 227 ps at SS | no pin over | no pin over |
@@ -180,7 +180,7 @@ on their typical-only views with a 10% derate, so their slack is an estimate.
 | Uncertainty | 27 ps setup, 8 ps hold | in the SDC of both levels; sign-off's sdc check passes on both | R14 |
 | Port delays | 355, 445, 485 ps | in the SDC; sign-off's sdc check passes on both levels | R14 |
 | Lookup latency | equal for every bank, at most 8 | 8 cycles minimum and maximum in every bench run | R14 (bench) |
-| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of B = 4 cycles | R14 (bench) |
+| Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of 4 cycles, the ports changing bank together | R14 (bench) |
 | Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.6 ps of the mean at SS; flat over the four copies on the routed top: 20.8 ps from the mean, spread 32.2 ps (SS) | R14 |
 | Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R14 |
 | Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.72% VDD (5.05 mV), 0.67% VSS (4.71 mV); top 1.09% VDD (7.65 mV), 1.12% VSS (7.83 mV); together 1.81% VDD, 1.79% VSS | R14 |
