@@ -89,9 +89,9 @@ scan-shift-pool: $(SCAN_MODELS) $(call corner_libs,TT)
 
 # FLAT TIMING
 # One session a mode and corner over the top's netlist with the four partitions linked in,
-# each level with its own SPEF. The func sessions also write the tables that the clock
-# arrival and port budgets are judged from. A session that ran keeps its log, whether its
-# slack met or not.
+# each level with its own SPEF: setup and hold at SS, hold at FF. The func sessions also
+# write the tables that the clock arrival and port budgets are judged from. A session that
+# ran keeps its log, whether its slack met or not.
 FLAT_DIR = $(CHECKS_DIR)/flat
 FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
 FLAT_LOGS = $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.log)
@@ -164,7 +164,7 @@ cell-groups:
 # Each case spoils a copy of one input as its script in tests/cases says, and the check
 # must then fail with the message that the case names.
 CASE_DIR = $(CHECKS_DIR)/cases
-SIGNOFF_SCRIPT_CASES = xcheck-case scan-case-unclocked scan-case-cut flat-timing-case \
+SIGNOFF_SCRIPT_CASES = xcheck-case scan-case-unclocked scan-case-cut flat-timing-case flat-hold-case \
 	clock-arrival-case port-budgets-case layout-targets-case cell-groups-case
 
 .PHONY: signoff-script-cases $(SIGNOFF_SCRIPT_CASES)
@@ -203,6 +203,17 @@ flat-timing-case: $(FLAT_INPUTS) $(call corner_libs,SS)
 		echo "$@: flat timing ran with no parasitics in the partitions"; exit 1; fi
 	grep '^FLAT' $(CASE_DIR)/flat/func_SS.log
 	grep -q '^FLAT FAIL: [0-9]* loaded nets have no parasitics' $(CASE_DIR)/flat/func_SS.log
+
+# Hold at the slow corner, judged in the same session as setup.
+flat-hold-case: FLAT_SDC_func = constraints/pool_func.sdc $(CASE_DIR)/flat_hold/scan_off.sdc
+flat-hold-case: $(FLAT_INPUTS) $(call corner_libs,SS)
+	rm -rf $(CASE_DIR)/flat_hold
+	mkdir -p $(CASE_DIR)/flat_hold
+	tests/cases/flat_hold_uncertainty.sh constraints/scan_off.sdc $(CASE_DIR)/flat_hold/scan_off.sdc
+	$(call flat_session,func_SS,$(CLUSTER_SIGNOFF)/parasitics/SS.spef,$(CASE_DIR)/flat_hold) \
+		> $(CASE_DIR)/flat_hold/func_SS.log 2>&1
+	grep '^FLAT' $(CASE_DIR)/flat_hold/func_SS.log
+	grep -q '^FLAT MISS: hold slack in func at SS' $(CASE_DIR)/flat_hold/func_SS.log
 
 clock-arrival-case: $(FLAT_DIR)/func_SS.log
 	rm -rf $(CASE_DIR)/clock_arrival

@@ -100,16 +100,21 @@ set_timing_derate -early 0.90 -cell_delay $banks
 set_timing_derate -late 1.10 -cell_delay $banks
 
 # SLACK
-# Setup at the slow corner, hold at the fast one. Times are in ps, figures in ns.
-set side [expr {$corner eq "SS" ? "max" : "min"}]
-set check [expr {$side eq "max" ? "setup" : "hold"}]
-report_checks -path_delay $side -group_path_count 20 -format full_clock -digits 1 \
-    > $::env(FLAT_OUT)/${mode}_${corner}_$check.rpt
-set slack [worst_slack -$side]
-if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    fail "no $check path is timed in $mode at $corner"
+# Setup and hold at the slow corner, where the targets stand, and hold at the fast one.
+# Times are in ps, figures in ns.
+set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+set slacks {}
+foreach check $checks {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    report_checks -path_delay $side -group_path_count 20 -format full_clock -digits 1 \
+        > $::env(FLAT_OUT)/${mode}_${corner}_$check.rpt
+    set slack [worst_slack -$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        fail "no $check path is timed in $mode at $corner"
+    }
+    puts [format "FIGURE flat_%s_slack_%s_%s_ns %.4f" $check $mode $corner [expr {$slack / 1000.0}]]
+    dict set slacks $check $slack
 }
-puts [format "FIGURE flat_%s_slack_%s_%s_ns %.4f" $check $mode $corner [expr {$slack / 1000.0}]]
 
 # PORT TABLES
 # For the clock-arrival and port-budget checks: the clock arrival of every register, marked
@@ -204,8 +209,10 @@ if {$mode eq "func"} {
 # VERDICT
 # A miss still leaves the tables above for the other checks, so only an input that could
 # not be read ends the session with an error.
-if {$slack < 0} {
-    puts [format "FLAT MISS: %s slack in %s at %s is %.1f ps" $check $mode $corner $slack]
-} else {
-    puts "FLAT PASS: $check in $mode at $corner"
+dict for {check slack} $slacks {
+    if {$slack < 0} {
+        puts [format "FLAT MISS: %s slack in %s at %s is %.1f ps" $check $mode $corner $slack]
+    } else {
+        puts "FLAT PASS: $check in $mode at $corner"
+    }
 }
