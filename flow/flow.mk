@@ -150,10 +150,10 @@ $(CLUSTER_HANDOFF)/$(CLUSTER)_%.spef: | $(CLUSTER_HANDOFF)/$(CLUSTER)_%.lib
 $(CLUSTER_HANDOFF)/$(CLUSTER)_slow_tree.txt: | $(CLUSTER_HANDOFF)/$(CLUSTER)_slow.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
-# One SDC a mode, named like the constraints
-$(CLUSTER_HANDOFF)/$(CLUSTER)_%.sdc: constraints/cluster_%.sdc
+# One SDC a mode: the files that sign-off reads for that mode, joined in their order.
+$(CLUSTER_HANDOFF)/$(CLUSTER)_%.sdc: signoff/$(CLUSTER).toml $(FLOW_SCRIPTS)/handoff_sdc.py $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
-	cp $< $@
+	python3 $(FLOW_SCRIPTS)/handoff_sdc.py $< $* $@
 
 CLUSTER_VIEWS = $(addprefix $(CLUSTER_HANDOFF)/$(CLUSTER),.lef _slow.lib _fast.lib _typical.lib .gds .v \
 	_slow.spef _fast.spef _typical.spef _func.sdc _shift.sdc)

@@ -124,9 +124,10 @@ $(POOL_HANDOFF)/$(POOL).v: | $(POOL_HANDOFF)/$(POOL).lef
 $(POOL_HANDOFF)/$(POOL)_%.spef: | $(POOL_HANDOFF)/$(POOL)_%.lib
 	test -s $@ || { echo "$@ is missing, remove $| to write both again"; exit 1; }
 
-$(POOL_HANDOFF)/$(POOL)_%.sdc: constraints/pool_%.sdc
+# One SDC a mode: the files that sign-off reads for that mode, joined in their order.
+$(POOL_HANDOFF)/$(POOL)_%.sdc: signoff/$(POOL).toml $(FLOW_SCRIPTS)/handoff_sdc.py $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)
-	cp $< $@
+	python3 $(FLOW_SCRIPTS)/handoff_sdc.py $< $* $@
 
 POOL_VIEWS = $(addprefix $(POOL_HANDOFF)/$(POOL),.lef _slow.lib _fast.lib _typical.lib .gds .v \
 	_slow.spef _fast.spef _typical.spef _func.sdc _shift.sdc)

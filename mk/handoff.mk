@@ -64,8 +64,11 @@ $(filter handoff-check-spef-%,$(HANDOFF_CHECKS)): handoff-check-spef-%: $(HANDOF
 		$(HANDOFF_STA) $(FLOW_SCRIPTS)/handoff_netlist.tcl)
 
 # SDC
-# Each mode is read on the netlist with the slow libraries, at which setup is signed off.
+# Each mode's file must be exactly the files that sign-off reads for that mode, and is read
+# on the netlist with the slow libraries, at which setup is signed off.
 $(filter handoff-check-sdc-%,$(HANDOFF_CHECKS)): handoff-check-sdc-%: $(HANDOFF_LIBS)
+	@python3 $(FLOW_SCRIPTS)/handoff_sdc.py signoff/$(call handoff_level,$*).toml $(call handoff_variant,$*) \
+		$(HANDOFF_DIR)/$(call handoff_level,$*)/$(subst -,_,$*).sdc --check
 	@$(call handoff_session,$(subst -,_,$*)_sdc,VIEW_CELL=$(call handoff_level,$*) \
 		VIEW_NETLIST=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(call handoff_level,$*).v \
 		VIEW_SDC=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(subst -,_,$*).sdc \
