@@ -177,20 +177,20 @@ mesh, in pairs every 10.8 um across the die. The chip connects its grid to
 them from above. The partitions' own supply pins are 0.216 um M5 straps inside
 the macro, joined to the mesh by via stacks.
 
-The static IR limit of 2.5% per rail (17.5 mV at 0.7 V) covers the drop from
-the M9 pins to the cells. A partition cell sees the top's drop and its own
+The static IR limit of 2.5% per rail covers the drop from the M9 pins to the
+cells, at the targets' corner (SS, 0.63 V, 100 C), where it is 15.75 mV. A partition cell sees the top's drop and its own
 partition's drop in series, so the limit is shared out as 0.75% inside each
 partition and 1.75% in the top. The chip's own drop down to the M9 pins is not
 part of it. The analysis assumes 6 mW for each bank macro and 4 mW for each
 top macro, 164 mW of macro power in all.
 
-=========  ======  ================  ================
-Level      Share   VDD (R14)         VSS (R14)
-=========  ======  ================  ================
-Partition  0.75%   0.72% (5.05 mV)   0.67% (4.71 mV)
-Top        1.75%   1.09% (7.65 mV)   1.12% (7.83 mV)
-Together   2.5%    1.81%             1.79%
-=========  ======  ================  ================
+=========  ==================  =================  =================
+Level      Share, at 0.63 V    VDD (R22)          VSS (R22)
+=========  ==================  =================  =================
+Partition  0.75% (4.725 mV)    0.719% (4.53 mV)   0.669% (4.22 mV)
+Top        1.75% (11.025 mV)   1.328% (8.36 mV)   1.358% (8.55 mV)
+Together   2.5% (15.75 mV)     2.047%             2.027%
+=========  ==================  =================  =================
 
 Obligations on the switch
 -------------------------
@@ -307,7 +307,9 @@ LEF               abstract with pins, obstructions and M9 supply pins
 Liberty           one per corner (slow, typical and fast)
 Netlist           gate-level, with the scan chains stitched
 SPEF              extracted parasitics, one per corner
-SDC               one per mode (``func`` and ``shift``)
+SDC               one per mode (``func`` and ``shift``), each the files
+                  that sign-off times that mode with, joined in their
+                  order; the ``func`` SDC holds ``scan_en`` at 0
 ================  =================================================
 
 Sign-off status
@@ -329,13 +331,14 @@ With ``--release``, which runs every check and allows nothing open:
    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's figures in R14: setup +36.5 ps at SS, hold +5.9 ps at FF, a static
-drop of 1.09% (VDD) and 1.12% (VSS) against the top's 1.75%, DRC on the
+The top's figures in R14: setup +36.5 ps at SS, hold +5.9 ps at FF, DRC on the
 sampled windows, LVS, routing, power and the levels check all pass. The
-partition's: setup +25.2 ps, hold +11.3 ps, drop 0.72% and 0.67% against
-0.75%. The project's own checks (flat timing over both levels, clock arrival
-at the port registers, the port budgets above, scan shift through every chain,
-the four-state reset run and the layout targets) pass on the same build.
+partition's: setup +25.2 ps, hold +11.3 ps. Run R22 signed the same netlists
+and final DEFs off again with the static drop judged at SS (table under Power
+pins and static drop), and both levels passed. The project's own checks (flat
+timing over both levels, with hold at SS and FF, clock arrival at the port
+registers, the port budgets above, scan shift through every chain, the
+four-state reset run and the layout targets) pass on the same build.
 
 Eight-bank derivative
 ---------------------
@@ -355,6 +358,7 @@ Die                           493.94 x 328.32 um          221.94 x 157.68 um
 Spine, channel                50.06 um, 11.88 um
 Banks and SRAMs               32 banks, 37 SRAMs          8 banks
 Setup at SS, hold at FF       +21.7 ps, +11.4 ps (R20)    +10.6 ps, +14.7 ps (R20)
+Static drop at SS, VDD, VSS   1.418%, 1.509% (R23)        0.592%, 0.519% (R23)
 ============================  ==========================  ==========================
 
 The port budgets of ``cluster_b8`` are those of ``cluster``. The table gives

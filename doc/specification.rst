@@ -587,8 +587,9 @@ Power
   alone, since the partition itself draws its current along its straps.
 - A partition cell is fed through the top's mesh and then through the
   partition's own grid, and the two drops add. The 2.5% static IR limit per
-  rail is split as 0.75% inside each partition (5.25 mV at 0.7 V) and 1.75% in
-  the top (12.25 mV), 2.5% (17.5 mV) in all on each of VDD and VSS.
+  rail holds at the targets' corner (SS, 0.63 V, 100 C), where it is judged,
+  and is split as 0.75% inside each partition (4.725 mV) and 1.75% in the top
+  (11.025 mV), 2.5% (15.75 mV) in all on each of VDD and VSS.
 - For the analysis each bank draws 6 mW and each top macro 4 mW. These are
   assumed values, not results. The macros draw 89% of a partition's power
   in R08.

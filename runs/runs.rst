@@ -50,6 +50,10 @@ R20    998e74a  pool b8   sign-off, failed   +21.7      0         +11.4     11,6
 R20b   47a6609  clus. b8  ECO, pad blockage  -89.3      -2,224    +15.2     1,213           n/a    n/a
 R20c   bdeed04  clus. b8  ECO, pin-end vias  -48.1      -161      +13.1     1,344           n/a    n/a
 R21    4d90c6f  both      layout, release    n/a        n/a       n/a       n/a             n/a    n/a
+R22    7f38a95  cluster   release, passed    +25.2      0         +11.3     n/a             0      5,493
+R22    7f38a95  pool      release, passed    +36.5      0         +5.9      n/a             0      6,027
+R23    7f38a95  clus. b8  sign-off, passed   +10.6      0         +14.7     n/a             0      7,534
+R23    7f38a95  pool b8   drop and slack     +21.7      0         +11.4     n/a             n/a    6,525
 =====  =======  ========  =================  =========  ========  ========  ==============  =====  ===========
 
 R05, R06, R07, R11, R12, R13 and R14 give the commit that was built, and
@@ -100,3 +104,10 @@ R20c tried the removal of the via arrays at the memory pin ends (commit
 bdeed04), with the flow's figures after the ECO stage. R21 rebuilt release 1.0's
 configuration at the derivative's closure, with its netlists and final DEFs
 equal to R14's.
+
+R22 signed release 1.0's configuration off again, with its release bars,
+under the locked limits that judge the static drop at SS, on R14's netlists
+and final DEFs. R23 laid the derivative out again at the same limits (the
+top's final DEF is R20's), with a whole sign-off run and the release bars of
+the partition, and power, drop, parasitics and slack runs of the top.
+Both rows give the commit at which sign-off ran.

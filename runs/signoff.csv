@@ -13,7 +13,7 @@ cluster,excepted_endpoints,0
 cluster,exceptions,2
 cluster,hold_slack_ns,0.011281
 cluster,period_ns,0.888
-cluster,power_mw,62.7342
+cluster,power_mw,61.6927
 cluster,setup_slack_ns,0.02521
 cluster,synth_cells,28969
 cluster,timed_endpoints,28426
@@ -32,7 +32,7 @@ cluster_b8,excepted_endpoints,0
 cluster_b8,exceptions,2
 cluster_b8,hold_slack_ns,0.01471
 cluster_b8,period_ns,0.888
-cluster_b8,power_mw,83.8683
+cluster_b8,power_mw,82.6538
 cluster_b8,setup_slack_ns,0.010591
 cluster_b8,synth_cells,39663
 cluster_b8,timed_endpoints,35926
@@ -52,7 +52,7 @@ pool,exceptions,3
 pool,hold_slack_ns,0.005899
 pool,lookup_latency_spread_cycles,0
 pool,period_ns,0.888
-pool,power_mw,336.294
+pool,power_mw,325.301
 pool,setup_slack_ns,0.036501
 pool,synth_cells,21035
 pool,timed_endpoints,39598

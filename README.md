@@ -25,12 +25,15 @@ before the top's sign-off. The commits in between change only sign-off's
 pending list and the testbench, so no stage of the layout ran again, and
 the sign-off runs read the testbench of 998e74a. Release 1.1 is commit
 3759c25: the commits from 998e74a to it carry R20's records and documents
-only. Commit bdeed04, after the release, removes the via arrays at the ends
-of the partition's memory supply pins, the cause of the top's DRC miss
-below; it has been tried on the partition alone (run R20c) and is not signed
-off, so `make signoff-b8` at a later commit no longer rebuilds R20.
+only. Commit bdeed04, after the release, adds a switch to the via pad
+script (`MACRO_PIN_END_VIAS`) that removes the via arrays at the ends of the
+partition's memory supply pins, the cause of the top's DRC miss below. It
+ran only at commit bdeed04 (run R20c, on the partition alone) and is not
+signed off; since commit 2810d86 the switch is off, and `make signoff-b8`
+rebuilds R20's layout (run R23: the top's final DEF is R20's).
 
-Release 1.0's configuration is unchanged in release 1.1. At commit 4d90c6f a
+Release 1.0's configuration is unchanged in release 1.1 (run R22 below signed
+it off again under the limits that judge the static drop at SS). At commit 4d90c6f a
 clean checkout gave R14's two synthesized netlists and two final DEFs byte
 for byte (run R21), and the later commits change only sign-off's pending
 list, the testbench, documents and a branch of the via pad script that only
@@ -50,7 +53,17 @@ build:
     SIGNOFF FAIL pool_b8 (not signed off): 27 passed; failed: drc, clocks; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS cluster_b8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The partition is signed off and passes the release bars, on the DRC
+Run R23 laid the same layout out again under the locked limits that judge
+the static drop at SS (0.63 V). The partition passed a whole sign-off run
+again, and both levels' drop at SS is inside its share (table below);
+the flat timing now judges hold at SS too. The top had power, drop,
+parasitics and slack runs only.
+
+    SIGNOFF PASS cluster_b8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cluster_b8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second line is the partition's release bars on the same build. The
+partition is signed off and passes the release bars, on the DRC
 windows that sign-off drew (see the first open item). The top is not
 signed off: its release run was stopped once the recorded run had failed. Of
 the top's 29 judged checks, DRC and the clock check fail, and release 1.1
@@ -62,7 +75,7 @@ therefore ships `pool_b8` from R20's routed database with the misses below.
 | Lookup latency | 8 for every bank | 8 cycles minimum and maximum in every bench run | |
 | Update rate | at least 95% with all ports busy | 98.8% (workload), 97% at busy runs of 4 cycles, the ports changing bank together | |
 | Skew at partition port registers | 40 ps of the mean | 20.8 ps from the mean | flat over the four copies: 20.1 ps from the mean, spread 39.9 ps (SS); 29.4 ps, 45.1 ps (FF) |
-| Static IR drop, per rail | 0.75% partition, 1.75% top | 0.59% VDD, 0.52% VSS | 1.17% VDD, 1.26% VSS |
+| Static IR drop at SS, per rail | 0.75% partition (4.725 mV), 1.75% top (11.025 mV), of 0.63 V | 0.592% VDD (3.73 mV), 0.519% VSS (3.27 mV) (R23) | 1.418% VDD (8.94 mV), 1.509% VSS (9.51 mV) (R23); together 2.010% and 2.028% |
 | Slew, capacitance | 227 ps at SS | no pin over | no pin over |
 | Clock slew | 60 ps | passed | 7 pins over at TT (143.2 ps), failed |
 | DRC, LVS | clean | DRC passed (74 of 368 windows), LVS passed | DRC failed (M4.S.2, 36 markers in 330 of 1,650 windows), LVS passed |
@@ -70,7 +83,7 @@ therefore ships `pool_b8` from R20's routed database with the misses below.
 | Partition starting utilization | 53% | 54.56%, missed (see below) | |
 | Plain channels | at most 12 um | | 11.88 um |
 | SLVT share | at most 28% | 10.7% | 16.8% (11.7% together) |
-| Flat timing, both levels with their SPEF | met in both modes | | setup +13.0 ps (func SS), hold +3.6 ps (FF); shift setup +6.13 ns |
+| Flat timing, both levels with their SPEF | setup at SS, hold at SS and FF, met in both modes | | func: setup +13.0 ps, hold +25.2 ps (SS), +3.6 ps (FF); shift: setup +6.13 ns, hold +25.2 ps (SS), +3.6 ps (FF) (R23) |
 | Port budgets, four placements | met | least setup +14.5 ps (MY, `scan_out[0]`), least hold +22.7 ps (R180, `rst_n`) | |
 | Scan shift through every chain, routed netlists | no error | 4 chains, 7,879 flops | 20 chains, 40,619 flops, 0 errors |
 | Four-state run after reset | no unknown control output | 0 unknown samples in 3,000 cycles | |
@@ -142,6 +155,20 @@ testbench runs made longer, one new run, and a bench of the partition at its
 own ports in the partition's sign-off configuration. They change no design,
 constraint or layout file.
 
+The locked limits now judge the static drop at the SS corner, as a share of
+0.63 V. Run R22 signed release 1.0's configuration off again under them, on
+an empty build folder at commit 7f38a95: its synthesized netlists and final
+DEFs are R14's byte for byte, and no grid repair was needed.
+
+    SIGNOFF PASS cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pool: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The last two lines are sign-off's release bars (`--release`) on the same
+build. Every project script passes on it, with flat hold now judged at SS as
+well, and `make handoff-check` reads back every view.
+
 What this release does not cover, or covers only as an estimate:
 
 - `BANKS` is 6 rather than the planned 8, because 6 comes nearest the required
@@ -151,8 +178,9 @@ What this release does not cover, or covers only as an estimate:
   power and drop, are estimates.
 - Sign-off's DRC ran on a sample of windows (58 of 288 for the partition, 256
   of 1,280 for the top), as it does for every block of this size.
-- The partition's static drop is 0.72% on VDD against its 0.75% share, 0.03
-  points from its limit; a later layout of the partition could use that up.
+- The partition's static drop at SS is 0.719% on VDD (4.53 mV) against its
+  0.75% share (4.725 mV), 0.19 mV from its limit; a later layout of the
+  partition could use that up.
 - Sign-off's mutant check passes on both levels of the release but names six
   surviving mutants. The tests added after the release catch five of them;
   the one left, in the write scheduler, is described under Status.
@@ -171,7 +199,9 @@ signoff` took 2 hours 15 minutes on 15 cores; the partition's release run took
 
 Figures come from the runs named; the run records are in `runs/`. R14 is one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 30b0890,
-and its layout and figures equal those of R13. Paths into the bank macros rest
+and its layout and figures equal those of R13. R22 signed the same netlists
+and final DEFs off again under the limits that judge the static drop at SS,
+and ran the project scripts with flat hold at SS. Paths into the bank macros rest
 on their typical-only views with a 10% derate, so their slack is an estimate.
 
 | Target | Limit | Measured | Run |
@@ -183,7 +213,7 @@ on their typical-only views with a 10% derate, so their slack is an estimate.
 | Update rate | at least 95% with all ports busy | 98.5% (workload), 96.3% at busy runs of 4 cycles, the ports changing bank together | R14 (bench) |
 | Skew at partition port registers | 100 ps (40 ps of the mean) | partition: within 10.6 ps of the mean at SS; flat over the four copies on the routed top: 20.8 ps from the mean, spread 32.2 ps (SS) | R14 |
 | Partition starting utilization | 53% | 53.0% (56.9% after the tree and repairs) | R14 |
-| Static IR drop, per rail | 0.75% partition, 1.75% top, 2.5% in all | partition 0.72% VDD (5.05 mV), 0.67% VSS (4.71 mV); top 1.09% VDD (7.65 mV), 1.12% VSS (7.83 mV); together 1.81% VDD, 1.79% VSS | R14 |
+| Static IR drop at SS, per rail | 0.75% partition (4.725 mV), 1.75% top (11.025 mV), 2.5% in all (15.75 mV), of 0.63 V | partition 0.719% VDD (4.53 mV), 0.669% VSS (4.22 mV); top 1.328% VDD (8.36 mV), 1.358% VSS (8.55 mV); together 2.047% VDD, 2.027% VSS | R22 |
 | Plain channels | at most 12 um | 11.88 um | R14 |
 | Outline | partition at most 26,700 um2, top 127,400 um2 | 26,671 um2 and 127,373 um2 | R14 |
 | Cells | about 126,000 | 136,911 synthesized (4 x 28,969 + 21,035); 37,809 placed per partition, 40,678 in the top | R14 |
@@ -194,7 +224,7 @@ not. Each is shown failing on a bad case in `tests/cases`.
 
 | Script | Limit | Measured | Run |
 |---|---|---|---|
-| Flat timing, both levels with their SPEF | setup and hold met in both modes | setup +35.9 ps (func SS), hold +11.3 ps (FF); shift setup +6.26 ns | R14 |
+| Flat timing, both levels with their SPEF | setup at SS, hold at SS and FF, met in both modes | func: setup +35.9 ps, hold +19.9 ps (SS), +11.3 ps (FF); shift: setup +6.26 ns, hold +19.9 ps (SS), +11.3 ps (FF) | R22 |
 | Clock arrival at partition port registers, flat | 40 ps from the mean, 100 ps spread | 20.8 ps, spread 32.2 ps (SS); 22.8 ps, 34.2 ps (FF) | R14 |
 | Partition port budgets, four placements | met | least setup margin +43.8 ps (R0), +36.9 ps (MY), +28.9 ps (MX), +38.0 ps (R180); least hold margin +23.3 ps | R14 |
 | Scan shift through every chain, routed netlist | no error | partition: 4 chains, 6,145 flops; top with partitions: 20 chains, 32,947 flops; 0 errors | R14 |
@@ -206,7 +236,8 @@ not. Each is shown failing on a bad case in `tests/cases`.
 
 Both levels are signed off in one `make signoff` from a clean checkout (run
 R14), every project script passes on the same build, and both levels pass
-sign-off's release bars. The verdict lines are in the release section above,
+sign-off's release bars; run R22 repeated all of it on the same netlists and
+final DEFs under the limits that judge the static drop at SS. The verdict lines are in the release section above,
 and the R14 record gives the account. `signoff/pending` holds no row of
 release 1.0.
 
@@ -240,7 +271,7 @@ The rest of the state at this commit:
 - `make model` passes on the release (three models, no error, R14 record), and
   each of the 14 hazard runs fails as intended (R13 record; the models are
   unchanged since).
-- `make handoff-check` reads back every hand-off view of R14 without a fault.
+- `make handoff-check` reads back every hand-off view of R22 without a fault.
 - In CI the bench, its coverage and mutants, the partition through placement,
   equivalence and the early constraint checks pass.
 
@@ -324,12 +355,12 @@ The derivative's views are built and read back in the same way with
 | Partition Liberty, slow, fast, typical (estimate) | `cluster/cluster_{slow,fast,typical}.lib` | `cluster-views` | OpenROAD |
 | Partition GDS | `cluster/cluster.gds` | `cluster-views` | KLayout |
 | Partition netlist and SPEF per corner | `cluster/cluster.v`, `cluster/cluster_{slow,fast,typical}.spef` | `cluster-views` | OpenSTA |
-| Partition SDC per mode | `cluster/cluster_{func,shift}.sdc` | `cluster-views` | OpenSTA |
+| Partition SDC per mode, the files that sign-off reads for it | `cluster/cluster_{func,shift}.sdc` | `cluster-views` | OpenSTA, after a comparison with that file list |
 | Top GDS, partitions merged | `pool/pool.gds` | `pool-views` | KLayout |
 | Top LEF | `pool/pool.lef` | `pool-views` | OpenROAD |
 | Top Liberty, slow, fast, typical (estimate) | `pool/pool_{slow,fast,typical}.lib` | `pool-views` | OpenROAD |
 | Top netlist and SPEF per corner | `pool/pool.v`, `pool/pool_{slow,fast,typical}.spef` | `pool-views` | OpenSTA |
-| Top SDC per mode | `pool/pool_{func,shift}.sdc` | `pool-views` | OpenSTA |
+| Top SDC per mode, the files that sign-off reads for it | `pool/pool_{func,shift}.sdc` | `pool-views` | OpenSTA, after a comparison with that file list |
 
 ## Documents
 
