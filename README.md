@@ -132,8 +132,8 @@ To rebuild release 1.1's derivative from a clean checkout:
     make CONFIGURATION=b8 handoff handoff-check
 
 and release 1.0's configuration as in the next section. CI (`.ci/run`, which
-calls `make ci`) passed on clean clones of commits 587ab2c and 7ed010e with
-an empty home folder, in 20 and 18.5 minutes.
+calls `make ci`) passed on clean clones of commits 587ab2c, 7ed010e and
+e63dd7e with an empty home folder, in 20, 18.5 and 10 minutes.
 
 ## Release 1.0
 
